@@ -1,0 +1,420 @@
+Dochart-ARX interface
+=====================
+
+Dochart-ARX receives sixteen hydrophone channels from external SAR converters and returns one QPSK decision per user-symbol for eight users. This note defines everything that can be seen at the pins: the converter and host link protocols, the packets, the registers, the arithmetic that produces each decision, and what each reset does. The reference model in ``model/`` follows it bit for bit, and the testbench is written from it.
+
+Numbers are decimal unless written ``0x``. ``>>>`` is an arithmetic shift right (floor), ``sat16(x)`` clamps to -32768..32767, and ``sat(x, n)`` clamps to an ``n``-bit signed range.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - clock
+     - function
+   * - ``ref_clk``
+     - in
+     - itself
+     - 23.5 MHz board reference; core clock in bypass (117.5 MHz); scan clock in shift (20 MHz)
+   * - ``rst_n``
+     - in
+     - async
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects bypass or shift
+   * - ``scan_en``
+     - in
+     - static in func and bypass
+     - 1 selects shift
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - ``clk_scan``
+     - scan chains (``scan_out`` is low until scan is inserted)
+   * - ``pll_lock``
+     - out
+     - ``clk_ref``
+     - PLL lock, synchronized
+   * - ``irq``
+     - out
+     - ``clk_core``
+     - interrupt, high while ``STATUS & IRQ_EN`` is not zero
+   * - ``adc_sclk[3:0]``
+     - out
+     - forwarded
+     - converter serial clock, core clock / 4, free running
+   * - ``adc_cnv[3:0]``
+     - out
+     - ``clk_core``
+     - converter start
+   * - ``adc_sdo[15:0]``
+     - in
+     - ``adc_sclk[g]``
+     - converter serial data, element e on ``adc_sdo[e]``, group g = e / 4
+   * - ``host_tx_clk``
+     - out
+     - forwarded
+     - host output clock, core clock / 4
+   * - ``host_tx_valid``, ``host_tx_d[3:0]``
+     - out
+     - ``host_tx_clk``
+     - output packets
+   * - ``host_rx_clk``
+     - in
+     - itself
+     - host input clock, 25 MHz, asynchronous to the core
+   * - ``host_rx_valid``, ``host_rx_d[3:0]``
+     - in
+     - ``host_rx_clk``
+     - input packets
+
+Converter port
+--------------
+
+Each converter group g (0 to 3) has ``adc_sclk[g]``, ``adc_cnv[g]`` and four data pins. ``adc_sclk[g]`` is the core clock divided by four, two core cycles high and two low, with all four groups in phase. A converter frame is 96 core cycles (24 SCLK periods) and gives one 16-bit two's-complement sample on every element, so the sample rate is 117.5 MHz / 96 = 1.224 MS/s.
+
+SCLK periods in a frame are numbered 0 to 23, each starting with a rising SCLK edge. ``adc_cnv[g]`` is high from the middle of period 0 to the middle of period 4 (16 core cycles); the converter samples its input on the rising CNV edge. The converter drives bit ``15 - j`` of the sample on ``adc_sdo`` after the rising SCLK edge that starts period ``7 + j`` (j = 0 to 15), and the chip samples it at the rising edge that starts period ``8 + j``, one full SCLK period later. The data pin may change any time after that sampling edge.
+
+The first frame starts when the core reset ends; frames then follow without gaps. Sample ``n`` of an element is the one taken at the ``n``-th rising CNV edge after the core reset ends, counting from 0.
+
+Host link
+---------
+
+Both directions carry 4-bit nibbles, most significant nibble first, one per rising clock edge, framed by the valid pin. The chip samples ``host_rx_valid`` and ``host_rx_d`` on the rising edge of ``host_rx_clk``. Between packets valid is low.
+
+Input packets (host to chip)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet is exactly 11 nibbles (44 bits) with ``host_rx_valid`` high: opcode (4 bits), address (8 bits), data (32 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - action
+   * - ``0x1``
+     - write
+     - writes ``data`` to register ``address``
+   * - ``0x2``
+     - read
+     - sends a read response packet with register ``address``
+   * - ``0x3``
+     - core reset
+     - resets the core domain (see Resets); address and data are ignored
+   * - other
+     - none
+     - ignored, and counted as a framing error
+
+A valid burst that is shorter or longer than 11 nibbles is discarded and sets ``STATUS.rx_frame``, with one exception: a burst of 16 or more nibbles that are all ``0xF`` is a link reset. At least one low cycle of ``host_rx_valid`` must separate packets.
+
+Packets are applied in the order they arrive. A packet that ends while the core is in reset, or while the input queue (4 packets) is full, is dropped whole and counted in ``RX_DROPS``. The queue can only fill while the core is in reset, because the core takes one packet per core cycle.
+
+Output packets (chip to host)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output packet is 12 nibbles (48 bits) with ``host_tx_valid`` high. Valid and data change after a rising edge of ``host_tx_clk`` and are sampled by the host at the next rising edge. Packets are separated by at least one low nibble time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - decision packet
+     - read response packet
+   * - 47:44
+     - ``{0, user[2:0]}``
+     - ``0x8``
+   * - 43:40
+     - ``{skipped, training, decision[1:0]}``
+     - ``0x0``
+   * - 39:32
+     - symbol count of that user, modulo 256
+     - address
+   * - 31:16
+     - ``y_i``
+     - data[31:16]
+   * - 15:0
+     - ``y_q``
+     - data[15:0]
+
+``decision[1]`` is the sign bit of the I decision and ``decision[0]`` that of Q (1 for negative). Decision and response packets share one output queue of 4 packets, in the order they were made. A packet that finds the queue full is dropped and sets ``STATUS.tx_overflow``; at the design's rates this needs more than four read requests within 48 core cycles.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. A read of an unused address returns 0. Register writes take effect in the core cycle in which the packet leaves the input queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0xDC0A_0001``
+     - chip identifier
+   * - ``0x01``
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``run`` (admit despread jobs), bit 1 ``loop_en`` (Doppler loop), bit 2 ``rotate_en`` (carrier rotation)
+   * - ``0x02``
+     - ``STATUS``
+     - W1C
+     - 0
+     - bit 0 ``cfg_reject``, bit 1 ``rx_drop``, bit 2 ``rx_frame``, bit 3 ``symbol_skip``, bit 4 ``tx_overflow``
+   * - ``0x03``
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - one enable per ``STATUS`` bit
+   * - ``0x04``
+     - ``MU``
+     - RW
+     - ``0x1000``
+     - bits 15:0, NLMS step, mu = MU / 65536
+   * - ``0x05``
+     - ``DELTA``
+     - RW
+     - ``0x0100``
+     - bits 15:0, regularization; a write of 0 stores 1
+   * - ``0x06``
+     - ``DEC_AMP``
+     - RW
+     - ``0x1000``
+     - bits 14:0, decision amplitude A
+   * - ``0x07``
+     - ``LOOP_GAIN``
+     - RW
+     - ``0x0000_0C08``
+     - bits 4:0 ``kp`` shift, bits 12:8 ``ki`` shift
+   * - ``0x08``
+     - ``DOPPLER``
+     - RW
+     - 0
+     - bits 15:0 signed; a write loads the loop integrator; reads the rate word in use
+   * - ``0x09``
+     - ``RX_DROPS``
+     - RO
+     - 0
+     - bits 7:0, packets dropped by the input, modulo 256 (cleared by ``rst_n`` and the link reset only)
+   * - ``0x0A``
+     - ``SKIPS``
+     - RO
+     - 0
+     - bits 15:0, user-symbols skipped, saturating
+   * - ``0x0B``
+     - ``BUSY_CYCLES``
+     - RO
+     - 0
+     - despreader busy cycles since ``run`` was last set, saturating at 2^32-1
+   * - ``0x0C``
+     - ``JOBS``
+     - RO
+     - 0
+     - despread jobs finished since ``run`` was last set, saturating
+   * - ``0x0D``
+     - ``LOOP_MAX``
+     - RO
+     - 0
+     - bits 15:0, longest combiner loop seen, in core cycles, since ``run`` was last set
+   * - ``0x10 + u``
+     - ``USER[u]``
+     - RW
+     - 0
+     - bit 0 ``enable``, bits 6:1 ``phase`` (0 to 61), bits 15:8 ``train`` (training symbols)
+   * - ``0x18 + u``
+     - ``CODE[u]``
+     - RW
+     - 0
+     - bits 30:0, chip c of the spreading code is +1 where bit c is 0 and -1 where it is 1
+   * - ``0x80 + 16 u + f``
+     - ``DELAY[u][f]``
+     - RW
+     - 0
+     - bits 8:0, delay of finger f of user u in samples (0 to 447)
+
+Configuration rules
+~~~~~~~~~~~~~~~~~~~
+
+- A write to ``DELAY[u][f]`` is rejected, leaving the table as it was and setting ``STATUS.cfg_reject``, when the value is above 447 or when the largest minus the smallest of user u's 16 delays, with the new value in place, would exceed 400 samples. A host that moves all delays of a user writes them in an order that keeps the spread within 400 at every step.
+- Delays, code and phase of a user are latched when its job is admitted, so a write during a queued or running job applies from that user's next admitted symbol.
+- Setting ``USER[u].enable`` from 0 to 1 clears user u's 256 weights to zero before its first job is admitted, and restarts its symbol count and training count. The user's first symbol is the first whose start sample is at or after the write's current sample index (see Despreading).
+- Clearing ``USER[u].enable`` stops admission of new symbols of that user. A job already admitted is finished and its decision sent.
+
+Signal processing
+-----------------
+
+The arithmetic below is exact: every width, shift and rounding is part of the interface.
+
+Demodulation and decimation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each element, sample ``x[n]`` is mixed by ``exp(-j pi n / 2)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n mod 4
+     - u[n] (I, Q)
+   * - 0
+     - (x, 0)
+   * - 1
+     - (0, -x)
+   * - 2
+     - (-x, 0)
+   * - 3
+     - (0, x)
+
+Negation of -32768 gives +32768 (the mixer output is 17 bits). The decimator gives one complex sample per four inputs, at 306 kS/s, with the taps h = (1, 2, 3, 4, 3, 2, 1):
+
+    ``v[m] = ( sum over k = 0..6 of h[k] u[4m + 3 - k] ) >>> 4``, on I and Q apart, with ``u[n] = 0`` for n < 0, then ``sat16``.
+
+``v[m]`` exists once sample ``4m + 3`` has been taken.
+
+Resampling and carrier rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One position accumulator ``p`` serves all elements. It is an unsigned fixed-point number of input samples with 20 fractional bits; ``i = p >> 20`` and ``mu = p & 0xFFFFF``. It starts at ``p = 1 << 20`` after the core reset. The step is ``w = 2^20 + dop``, where ``dop`` is the rate word (see Doppler loop).
+
+When ``v[m]`` arrives (for every element), the resampler produces output samples while ``i = m - 2``; for each it computes every element's output from ``v[i-1], v[i], v[i+1], v[i+2]`` (``v`` of negative index is 0), then sets ``p = p + w``. An arrival therefore gives zero, one or two output sets, and ``dop`` is read once for each output set. Output sets are numbered ``k = 0, 1, 2, ...`` from the core reset; k is the sample index of the history.
+
+With ``x0..x3 = v[i-1..i+2]`` on I and Q apart and ``f = mu >> 8`` (12 bits):
+
+- ``d1 = x2 - x0``
+- ``d2 = 2 x0 - 5 x1 + 4 x2 - x3``
+- ``d3 = -x0 + 3 x1 - 3 x2 + x3``
+- ``t3 = (d3 * f) >>> 12``
+- ``t2 = ((d2 + t3) * f) >>> 12``
+- ``t1 = ((d1 + t2) * f) >>> 13``
+- ``r = sat16(x1 + t1)``
+
+This is the cubic convolution interpolator with a = -1/2 in Farrow form.
+
+When ``CTRL.rotate_en`` is 1, each output is then turned by ``+2 pi mu`` to remove the carrier's Doppler rotation (the carrier and the decimated rate are both 306 kHz, so a shift of one sample turns the carrier once). With ``a = mu >> 12`` (8 bits), ``C = round(32767 cos(2 pi a / 256))`` and ``S = round(32767 sin(2 pi a / 256))``:
+
+- ``h_i = sat16((r_i C - r_q S) >>> 15)``
+- ``h_q = sat16((r_i S + r_q C) >>> 15)``
+
+With ``rotate_en`` at 0, ``h = r``. ``h_e[k]`` is written to the history as sample k of element e.
+
+Despreading
+~~~~~~~~~~~
+
+User u's symbol s starts at history sample ``b(u, s) = 62 s0 + phase_u + 62 s``, where ``s0`` is chosen at enable so that the first start is at or after the history's write index at that time (``s0 = ceil((W - phase_u) / 62)``, clamped at 0, with W the number of samples written). A user-symbol is ready when sample ``b + dmax + 60`` has been written, dmax being the largest of the user's delays. For finger f with delay ``d_f``, on every element e:
+
+    ``acc = sum over c = 0..30 of sign_u[c] h_e[b + d_f + 2c]``, on I and Q apart (21 bits),
+
+    ``z(f, e) = acc >>> 5`` (16 bits, it cannot overflow).
+
+The 256 values of a user-symbol are numbered ``j = 16 f + e``.
+
+Admission and skips:
+
+- Ready user-symbols are admitted one at a time, in order of readiness, with the lowest user first among those that became ready with the same sample. A user has at most one unfinished job: its next symbol is admitted only after the combiner's last weight write for the previous one.
+- A user-symbol whose earliest sample ``b + dmin`` is more than 448 samples older than the write index at admission (``W - (b + dmin) > 448``) is skipped: it is not despread, the weights are unchanged, ``SKIPS`` counts it, ``STATUS.symbol_skip`` is set, and a decision packet with ``skipped`` = 1 and y = 0 is sent in its place.
+- ``run`` at 0 admits nothing; jobs already admitted finish.
+
+Combining
+~~~~~~~~~
+
+Weights ``w_j`` are complex with 16-bit signed parts (1.0 is 16384). For each user-symbol:
+
+- ``yacc = sum over j of (w_j z_j)``, complex product, exact (48-bit accumulator)
+- ``y = (sat16(yacc_i >>> 14), sat16(yacc_q >>> 14))``
+- ``P = sum over j of (z_i^2 + z_q^2)`` (40 bits, exact)
+- decision ``d = (A or -A, A or -A)`` by the signs of ``y`` (0 counts as positive), with A from ``DEC_AMP``
+- in the first ``train`` symbols after enable the reference is ``(A, A)`` and the packet's ``training`` bit is 1; the decision bits still report the slicer
+- ``e = ref - y`` (17 bits)
+- ``D = P + (DELTA << 16)``
+- ``r = min(floor(MU * 2^40 / D), 2^24 - 1)``
+- ``g = (sat16((r e_i) >>> 18), sat16((r e_q) >>> 18))``
+- for each j: ``dw_i = (g_i z_i + g_q z_q) >>> 8``, ``dw_q = (g_q z_i - g_i z_q) >>> 8``, ``w_j = (sat16(w_i + dw_i), sat16(w_q + dw_q))``
+
+The decision packet carries ``y`` and the slicer's decision, and is sent after the last weight write. The combiner loop, from the last despread value of a user-symbol to its last weight write and decision, is at most 560 core cycles.
+
+Doppler loop
+~~~~~~~~~~~~
+
+During the weight update the combiner sums ``E_early`` (taps j < 128, fingers 0 to 7) and ``E_late`` (j >= 128) of ``w_i^2 + w_q^2`` over the updated weights. After each user-symbol with ``CTRL.loop_en`` at 1:
+
+- ``err = (E_late - E_early) >>> 16``
+- ``integ = sat(integ + (err >>> ki), 16)``
+- ``dop = sat(integ + (err >>> kp), 16)``
+
+With ``loop_en`` at 0, ``dop = integ``. A write to ``DOPPLER`` sets ``integ`` and ``dop`` to the written value. The new ``dop`` is used from the next output set that the resampler starts. Because that moment follows the core's schedule, runs with the loop on are compared with the model by decisions, not bit for bit.
+
+Shared resources
+----------------
+
+Where two requests meet on one address or resource, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - history bank pair
+     - a staged sample set against despreader reads
+     - the despreader reads; the set is written to each bank pair in a cycle in which that pair is not read, and never stalls the despreader. The resampler holds its next set until the staging register is empty
+   * - history sample
+     - a write against a pending read of the same index
+     - cannot happen while the delay rules hold; an older sample is a skip
+   * - weight banks and multiplier
+     - the update of one user-symbol against the products of the next
+     - the products take the cycle; the update waits that cycle
+   * - despread slots
+     - a new job against a slot being read by the update
+     - slots are used in turn (4 slots); a slot is reused four jobs later, long after its update has finished
+   * - delay, code, phase
+     - a write against a queued or running job
+     - the job keeps what it latched at admission
+   * - weights of a user
+     - enable (clear) against that user's running update
+     - the clear waits for the update to finish, then clears
+   * - output queue
+     - decision against read response in one cycle
+     - the decision goes first
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - minimum length
+     - clears
+     - leaves
+   * - chip
+     - ``rst_n`` low
+     - 200 ns (covers 4 ``clk_ref`` edges, 2 ``host_rx_clk`` edges and the PLL's ``EN`` low time)
+     - everything
+     - SRAM contents (weights are cleared afterwards)
+   * - core
+     - core reset packet, or PLL lock low in func
+     - 16 core cycles, applied by the chip
+     - every core-domain register, the output queue, ``STATUS``; then the weights are cleared
+     - input queue and its read side, ``RX_DROPS``, the RX domain
+   * - link
+     - 16 nibbles of ``0xF`` with ``host_rx_valid`` high
+     - 16 ``host_rx_clk`` cycles
+     - RX framer, input queue (both sides together), ``RX_DROPS``
+     - the core domain
+
+- No port accepts a transfer while the logic behind it is in reset. During a core reset, the input framer drops whole packets and counts them; packets already in the input queue wait and are applied after the reset. A core reset packet is taken from the queue once and never applied again.
+- Weights are cleared in 512 core cycles after every core reset; no job is admitted until that is done.
+- After a core reset ends, ``adc_sclk`` and ``adc_cnv`` restart in phase with the frame, ``adc_cnv`` stays low for the first 2 core cycles, and the first decision can follow only after history has filled.
+- After a link reset ends (one ``host_rx_clk`` cycle with valid low after the 16th nibble), the next packet is accepted once the input queue's read side has been cleared, which takes at most 8 core cycles and 4 ``host_rx_clk`` cycles; a packet that starts sooner is dropped and counted.
+- ``pll_lock``, ``irq``, ``host_tx_valid`` and ``adc_cnv`` are low during and right after any reset that covers them.
+- With ``test_mode`` at 1 the core reset comes from ``rst_n`` alone (the packet reset and the lock hold are masked), through the same synchronizers as in func, whose flops are not in the scan chains.

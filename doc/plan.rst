@@ -1,0 +1,203 @@
+Dochart-ARX plan
+================
+
+Dochart-ARX is a flat chip in IHP SG13G2 that receives sixteen hydrophone channels from external 16-bit SAR converters, brings them to complex baseband, resamples them for Doppler, despreads eight users with sixteen fingers each on every element, and combines each user's 256 despread values into a QPSK decision with an NLMS-adapted spatial-temporal combiner. The core runs at 117.5 MHz from a PLL hard macro (``arx_pll``), five times the 23.5 MHz board reference. What is seen at the pins and registers is defined in the interface note; this note is the implementation plan, with the floorplan, clocking and budgets.
+
+Levels and names
+----------------
+
+We sign off one level, the chip ``dochart_arx``, flat. The PLL is a black box with our own abstract, Liberty and netlist stub (``views/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - chip top, sign-off level
+     - ``dochart_arx``
+   * - core
+     - ``arx_core``, instance ``u_core``
+   * - PLL
+     - ``arx_pll``, instance ``u_pll``; pins ``REF``, ``EN``, ``LOCK``, ``CLK``, ``VDDA``, ``VSSA``
+   * - modes
+     - ``func``, ``bypass``, ``shift``
+   * - sizing parameter
+     - ``DESPREAD_LANES`` (4 to 8)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module, instance
+     - function
+   * - capture
+     - ``adc_capture``, ``u_capture``
+     - SCLK and CNV generation, 16 serial shift registers, fs/4 mixing, decimation to 306 kS/s
+   * - resampler
+     - ``farrow_resampler``, ``u_resampler``
+     - time-shared cubic Farrow interpolator, position accumulator, carrier rotation
+   * - despreader
+     - ``despreader``, ``u_despreader``
+     - staging register and history writes, delay table, job admission, ``DESPREAD_LANES`` complex accumulators, despread bank writes
+   * - combiner
+     - ``combiner``, ``u_combiner``
+     - weight clear, products and energy (pass 1), decision and step divider, weight update (pass 2), Doppler loop filter
+   * - host link
+     - ``host_link``, ``u_host_link``
+     - RX framer and async packet queue, register file, output queue and TX serializer, interrupt
+   * - clock and reset
+     - ``clock_reset``, ``u_clock_reset``
+     - bypass mux, root clock gate, RX clock mux, reset synchronizers, PLL enable and lock
+
+Wrappers: ``sram_1p_512x64``, ``sram_2p_512x32``, ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux`` (``sg13g2_mux2_2``), ``clock_buf`` (``sg13g2_buf_4``), ``sync_2ff`` and ``reset_sync``. A wrapper around a kit cell names the cell instance ``u_cell``, so that constraints can find its pins.
+
+Sample timeline
+~~~~~~~~~~~~~~~
+
+One converter sample is 96 core cycles, one decimated (and resampled) sample 384 cycles, one chip two resampled samples (768 cycles), and one 31-chip symbol 62 samples or 23,808 cycles for each user.
+
+Unit interfaces
+---------------
+
+Every core unit has ``clk`` (the gated core clock) and ``rst_n`` (the core reset, active low, asserted asynchronously and released synchronously). Signals are active high and registered at the sender unless noted.
+
+Capture to resampler: ``dec_valid``, ``dec_element[3:0]``, ``dec_i[15:0]``, ``dec_q[15:0]``. Each decimated set ``v[m]`` comes as 16 consecutive valid cycles, elements 0 to 15 in order, at most once in 384 cycles.
+
+Resampler to despreader: ``hist_valid``, ``hist_element[3:0]``, ``hist_i[15:0]``, ``hist_q[15:0]``, and ``stage_free`` back. An output set comes as 16 consecutive valid cycles, elements 0 to 15. The resampler starts a set only while ``stage_free`` is high; the despreader lowers it in the cycle after the first valid and raises it once the set is in all eight banks.
+
+Despreader to combiner:
+
+- ``job_valid`` (one cycle), ``job_user[2:0]``, ``job_skip``, ``job_slot[1:0]``, at admission. At least two cycles separate admissions.
+- ``dv_valid``, ``dv_index[7:0]`` (j = 16 f + e), ``dv_i[15:0]``, ``dv_q[15:0]``: the 256 values of the job in increasing j, each in the cycle in which it is written to its despread slot. A skipped job sends none.
+- ``admit_ok[7:0]`` from the combiner: user u may be admitted. The combiner lowers bit u in the cycle after ``job_valid`` for u, and raises it after that job's last weight write (or its skip decision) and any pending clear of the user.
+
+Despread slots: slot k (0 to 3) is bank ``desp[k % 2]``, word ``256 (k / 2) + j``, with ``{z_i, z_q}``. The despreader writes on port A; the combiner reads on port B. Slots are used in turn.
+
+Combiner to host link: ``dec_valid`` (one cycle), ``dec_user[2:0]``, ``dec_skip``, ``dec_train``, ``dec_bits[1:0]``, ``dec_seq[7:0]``, ``dec_yi[15:0]``, ``dec_yq[15:0]``.
+
+Combiner to resampler and register file: ``dop[15:0]``.
+
+Register file to units, all from ``host_link``: ``cfg_run``, ``cfg_loop_en``, ``cfg_rotate_en``, ``cfg_mu[15:0]``, ``cfg_delta[15:0]``, ``cfg_dec_amp[14:0]``, ``cfg_kp[4:0]``, ``cfg_ki[4:0]``, ``dop_load`` (one cycle) with ``dop_value[15:0]``, ``user_enable[7:0]``, ``user_phase[47:0]`` (6 bits a user, user 0 lowest), ``user_train[63:0]``, ``user_code[247:0]`` (31 bits a user), ``run_start`` (one cycle when ``run`` goes from 0 to 1), ``enable_start[7:0]`` (one cycle when a user's enable goes from 0 to 1), and the delay write port ``dly_wr``, ``dly_user[2:0]``, ``dly_finger[3:0]``, ``dly_value[8:0]`` with ``dly_reject`` back in the next cycle. Status back: ``skips[15:0]``, ``busy_cycles[31:0]``, ``jobs[31:0]`` and ``skip_event`` from the despreader, ``loop_max[15:0]`` from the combiner.
+
+Host link and clock and reset: ``soft_reset_req`` (one cycle, core domain) to ``clock_reset``; ``core_rst_n`` (core reset), ``por_rst_n`` (``rst_n`` alone, synchronized to the core clock, for the input queue's read side), ``rx_clk`` and ``rx_rst_n`` (RX domain) from ``clock_reset``.
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+``sram_1p_512x64``: ``clk``, ``cs``, ``we``, ``addr[8:0]``, ``wdata[63:0]``, ``rdata[63:0]``. ``sram_2p_512x32``: ``clk``, ``a_cs``, ``a_addr``, ``a_wdata`` (write port), ``b_cs``, ``b_addr``, ``b_rdata`` (read port). Read data comes from the macro in the cycle after the access and is registered there by the unit, with no logic in front, so an address gives registered data two cycles later. ``BM`` is tied high (whole-word writes), ``A_DLY`` and ``B_DLY`` to 1, and every BIST input inactive. The twelve wrappers are instantiated in ``arx_core`` as ``hist0`` to ``hist7``, ``wgt0``, ``wgt1``, ``desp0`` and ``desp1``.
+
+History bank b holds elements 2b and 2b+1 at address ``k mod 512``, as ``{I(2b), Q(2b), I(2b+1), Q(2b+1)}``. Weight bank ``wgt0`` holds taps 0 to 127 and ``wgt1`` taps 128 to 255, 64 words a user at ``64 u + (j mod 128) / 2``, with the even tap in the upper half.
+
+Despreader schedule
+-------------------
+
+A job latches its user's 16 delays, code and start sample at admission. The loop order is finger, then element group, then chip. With four lanes a group is four elements in one bank pair (``hist[2g]``, ``hist[2g+1]``), read at one address for 31 consecutive cycles; a finger takes 4 x 31 = 124 cycles and a user-symbol 16 x 124 = 1,984 cycles, which is 64 cycles a user-chip. Eight users take 15,872 of every 23,808 cycles, two thirds of the clock. With eight lanes a group is two bank pairs and a user-chip takes 32 cycles.
+
+Only ``DESPREAD_LANES`` complex accumulators are live. At the end of a group its results move to a holding register, which drains to the despread slot, one value a cycle, during the next group's 31 cycles.
+
+A sample set arrives every 384 cycles (at most two sets close together when the resampler slips) and waits in one staging register. Each bank pair is written in a cycle in which that pair is not being read, so within 31 cycles at four lanes; a write never stalls the despreader. The idle third of the despreader exists only on average, because it works in 1,984-cycle jobs, so it is not relied on for writes.
+
+Delay bound
+~~~~~~~~~~~
+
+A ready user-symbol can wait behind seven other jobs and then takes its own 1,984 cycles: 15,872 cycles, during which 41.3 sample periods pass and at most 43 sets are written (the resampler gives two sets in one period when it slips). A job's oldest sample is ``b + dmin`` and it becomes ready when ``b + dmax + 60`` is written, so its oldest sample survives if ``(dmax - dmin) + 61 + 43 <= 512``, that is a spread of at most 408. We bound the spread at 400 and every delay at 447, and skip a user-symbol whose oldest sample is more than 448 behind the write index at admission, which can only happen when a user falls behind after its delays are shortened.
+
+Combiner schedule
+-----------------
+
+Pass 1 runs as the despread values are written: for each value the combiner reads its weight and accumulates y and the input energy with one complex multiplier (four 16 x 16 products) and one complex squarer. After the last value the decision, error and step ``MU / D`` follow from a 41-step serial divider. Pass 2 reads the 256 values back from the slot and updates one weight per cycle, alternating between ``wgt0`` and ``wgt1``, so each bank reads and writes one word (two weights) every four cycles; the squarer sums the weight energy for the Doppler loop meanwhile.
+
+Pass 2 of one user-symbol and pass 1 of the next share the weight banks and the multiplier. Pass 1 has priority, and pass 2 waits a cycle whenever a value arrives (one in about eight cycles at four lanes). The loop is then about 16 (pass 1 tail) + 50 (decision and divider) + 290 (pass 2 with waits) + 10 (pipeline) = 366 cycles against the 560-cycle limit.
+
+Two complex products a cycle would need about 12,000 cells, well above the unit's 8,000, so a single multiplier is shared.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk_core``
+     - ``u_pll/CLK`` in func, port ``ref_clk`` in bypass
+     - 8.51 ns
+     - func, bypass
+   * - ``clk_ref``
+     - port ``ref_clk``
+     - 42.55 ns
+     - func
+   * - ``clk_core_div4_g0`` to ``_g3``, ``clk_core_div4_tx``
+     - divide-by-4 registers, created on the ``clock_buf`` after each
+     - 34.04 ns
+     - func, bypass
+   * - ``adc_sclk0`` to ``adc_sclk3``
+     - forwarded on ``adc_sclk[3:0]``
+     - 34.04 ns
+     - func, bypass
+   * - ``host_tx_clk``
+     - forwarded on ``host_tx_clk``
+     - 34.04 ns
+     - func, bypass
+   * - ``host_rx_clk``
+     - port ``host_rx_clk``
+     - 40.0 ns
+     - func, bypass
+   * - ``clk_scan``
+     - port ``ref_clk``
+     - 50.0 ns
+     - shift
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - core clock
+     - RX domain clock
+   * - func
+     - 0
+     - 0
+     - PLL
+     - ``host_rx_clk``
+   * - bypass
+     - 1
+     - 0
+     - ``ref_clk`` pad at 8.51 ns
+     - ``host_rx_clk``
+   * - shift
+     - 1
+     - 1
+     - ``ref_clk`` pad at 50 ns
+     - ``ref_clk`` pad
+
+In func, ``rst_n`` high lets the ``clk_ref`` domain raise the PLL's ``EN`` after two reference cycles. ``LOCK`` is synchronized on the PLL's own clock ahead of the root clock gate, which opens once lock is seen; the core reset is held while the synchronized lock is low. With ``test_mode`` at 1 every reset comes from ``rst_n`` alone through the same synchronizers, the root gate is forced open, and ``EN`` is held low.
+
+Crossings: ``host_rx_clk`` to ``clk_core`` (Gray write pointer of the packet queue, and the queue words qualified by it), ``clk_core`` to ``host_rx_clk`` (Gray read pointer and the core-in-reset flag), ``clk_ref`` to ``clk_core`` (PLL enable and lock), and the asynchronous ``LOCK`` and ``rst_n``. Each is bounded by one core period.
+
+Pads
+----
+
+Sixty-eight pads, 17 a side, listed from the corner where the side starts (north and south west to east, east and west south to north). Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, and VDDA and VSSA ``sg13g2_IOPadAnalog``. Pad instances are named ``u_pad_`` and the port name with its index (``u_pad_adc_sdo3``); supply pads as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads in order
+   * - west
+     - iovss_w0, adc_sdo0, adc_sdo1, adc_sclk0, adc_cnv0, adc_sdo2, adc_sdo3, vdd_w, vss_w, adc_sdo4, adc_sdo5, adc_sclk1, adc_cnv1, adc_sdo6, adc_sdo7, iovdd_w, iovss_w1
+   * - south
+     - iovdd_s, adc_sdo8, adc_sdo9, adc_sclk2, adc_cnv2, adc_sdo10, adc_sdo11, vdd_s, vss_s0, adc_sdo12, adc_sdo13, adc_sclk3, adc_cnv3, adc_sdo14, adc_sdo15, vss_s1, iovss_s
+   * - east
+     - iovss_e, host_tx_d0, host_tx_d1, host_tx_d2, host_tx_d3, host_tx_valid, host_tx_clk, iovdd_e0, vdd_e, vss_e, host_rx_clk, host_rx_valid, host_rx_d0, host_rx_d1, host_rx_d2, host_rx_d3, iovdd_e1
+   * - north
+     - scan_in0, scan_in1, scan_in2, scan_in3, scan_en, test_mode, rst_n, vdd_n, scan_out0, scan_out1, scan_out2, scan_out3, irq, pll_lock, ref_clk, vssa, vdda
+
+Each converter group's clock pad sits between its data pads, next to its CNV pad, and drives four converters (at most 10 pF).
