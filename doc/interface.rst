@@ -246,7 +246,7 @@ Configuration rules
 ~~~~~~~~~~~~~~~~~~~
 
 - A write to ``DELAY[u][f]`` is rejected, leaving the table as it was and setting ``STATUS.cfg_reject``, when the value is above 447 or when the largest minus the smallest of user u's 16 delays, with the new value in place, would exceed 400 samples. A host that moves all delays of a user writes them in an order that keeps the spread within 400 at every step.
-- Delays, code and phase of a user are latched when its job is admitted, so a write during a queued or running job applies from that user's next admitted symbol.
+- Delays, code and phase of a user are latched when its job is admitted, so a write during a running job applies from that user's next admitted symbol, and a write while a symbol waits to be admitted applies to that symbol.
 - Setting ``USER[u].enable`` from 0 to 1 clears user u's 256 weights to zero before its first job is admitted, and restarts its symbol count and training count. The user's first symbol is the first whose start sample is at or after the write's current sample index (see Despreading).
 - Clearing ``USER[u].enable`` stops admission of new symbols of that user. A job already admitted is finished and its decision sent.
 
@@ -319,8 +319,8 @@ The 256 values of a user-symbol are numbered ``j = 16 f + e``.
 
 Admission and skips:
 
-- Ready user-symbols are admitted one at a time, in order of readiness, with the lowest user first among those that became ready with the same sample. A user has at most one unfinished job: its next symbol is admitted only after the combiner's last weight write for the previous one.
-- A user-symbol whose earliest sample ``b + dmin`` is more than 448 samples older than the write index at admission (``W - (b + dmin) > 448``) is skipped: it is not despread, the weights are unchanged, ``SKIPS`` counts it, ``STATUS.symbol_skip`` is set, and a decision packet with ``skipped`` = 1 and y = 0 is sent in its place.
+- A user-symbol is admitted when the despreader starts reading it. There is no queue of admitted jobs: ready user-symbols wait, and the next one is admitted as the running job ends, in order of readiness, with the lowest user first among those that became ready with the same sample. A user has at most one unfinished job: its next symbol is admitted only after the combiner's last weight write for the previous one.
+- A user-symbol whose earliest sample ``b + dmin`` is more than 505 samples older than the write index at admission (``W - (b + dmin) > 505``) is skipped: it is not despread, the weights are unchanged, ``SKIPS`` counts it, ``STATUS.symbol_skip`` is set, and a decision packet with ``skipped`` = 1 and y = 0 is sent in its place.
 - ``run`` at 0 admits nothing; jobs already admitted finish.
 
 Combining
@@ -376,8 +376,8 @@ Where two requests meet on one address or resource, the outcome is fixed as foll
      - a new job against a slot being read by the update
      - slots are used in turn (4 slots); a slot is reused four jobs later, long after its update has finished
    * - delay, code, phase
-     - a write against a queued or running job
-     - the job keeps what it latched at admission
+     - a write against a waiting or running job
+     - a running job keeps what it latched at admission; a waiting one takes the new value
    * - weights of a user
      - enable (clear) against that user's running update
      - the clear waits for the update to finish, then clears
@@ -417,4 +417,4 @@ Resets
 - After a core reset ends, ``adc_sclk`` and ``adc_cnv`` restart in phase with the frame, ``adc_cnv`` stays low for the first 2 core cycles, and the first decision can follow only after history has filled.
 - After a link reset ends (one ``host_rx_clk`` cycle with valid low after the 16th nibble), the next packet is accepted once the input queue's read side has been cleared, which takes at most 8 core cycles and 4 ``host_rx_clk`` cycles; a packet that starts sooner is dropped and counted.
 - ``pll_lock``, ``irq``, ``host_tx_valid`` and ``adc_cnv`` are low during and right after any reset that covers them.
-- With ``test_mode`` at 1 the core reset comes from ``rst_n`` alone (the packet reset and the lock hold are masked), through the same synchronizers as in func, whose flops are not in the scan chains.
+- With ``test_mode`` at 1 every reset comes from ``rst_n`` alone (the packet reset, the link reset and the lock hold are masked), through the same synchronizers as in func, whose flops are not in the scan chains.

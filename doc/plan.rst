@@ -103,7 +103,7 @@ A sample set arrives every 384 cycles (at most two sets close together when the 
 Delay bound
 ~~~~~~~~~~~
 
-A ready user-symbol can wait behind seven other jobs and then takes its own 1,984 cycles: 15,872 cycles, during which 41.3 sample periods pass and at most 43 sets are written (the resampler gives two sets in one period when it slips). A job's oldest sample is ``b + dmin`` and it becomes ready when ``b + dmax + 60`` is written, so its oldest sample survives if ``(dmax - dmin) + 61 + 43 <= 512``, that is a spread of at most 408. We bound the spread at 400 and every delay at 447, and skip a user-symbol whose oldest sample is more than 448 behind the write index at admission, which can only happen when a user falls behind after its delays are shortened.
+A job is admitted when the despreader starts it, and reads all its samples within its own 1,984 cycles (5.2 sample periods), during which at most 7 sets are written, counting one double set from a slip. Its oldest sample ``b + dmin`` therefore survives if it is at most 505 samples behind the write index at admission, and an older one is skipped. A ready user-symbol waits behind at most seven other jobs (13,888 cycles, at most 38 sets) plus the readiness scan (under one sample), and it becomes ready when ``b + dmax + 60`` is written, so at admission its oldest sample is at most ``(dmax - dmin) + 61 + 39`` behind. That stays within 505 for a spread of up to 405. We bound the spread at 400 and every delay at 447, so a skip happens only when a user falls behind, for example after its delays are shortened and several of its symbols become ready at once.
 
 Combiner schedule
 -----------------
@@ -201,3 +201,36 @@ Sixty-eight pads, 17 a side, listed from the corner where the side starts (north
      - scan_in0, scan_in1, scan_in2, scan_in3, scan_en, test_mode, rst_n, vdd_n, scan_out0, scan_out1, scan_out2, scan_out3, irq, pll_lock, ref_clk, vssa, vdda
 
 Each converter group's clock pad sits between its data pads, next to its CNV pad, and drives four converters (at most 10 pF).
+
+Budgets
+-------
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+Clock to ``DOUT`` of both macros is 6.4 to 6.9 ns at the slow corner. Of the 8.51 ns period, 0.25 ns of uncertainty and the 5% derate leave about 1 ns for the setup of a register right at the macro's pins, so read data is registered there with no logic in front. The inputs' hold is 1.05 to 1.08 ns on ``DIN`` and 0.94 to 1.0 ns on ``ADDR`` at slow, against a flip-flop clock-to-output of about 0.35 ns, so the SRAM clock pins are tapped about 0.9 ns ahead of the logic's registers at slow (about 0.45 ns at fast). The read path then has about 2.2 ns of slack, logic in front of the inputs has about 6.3 ns, and hold buffers make up what the early clock leaves.
+
+Converter round trip
+~~~~~~~~~~~~~~~~~~~~
+
+SDO is sampled one SCLK period (four core cycles, 34.04 ns) after the core edge that launches the SCLK edge. From that edge the divider's clock-to-output and the ``clock_buf`` take about 0.7 ns, the output pad at 10 pF about 4.3 ns at slow, the converter up to 18.7 ns, and the input pad's falling edge about 0.9 ns, with about 0.6 ns of wire inside the die. That is about 25.2 ns. The clock arrives at the divider and at the capture register with nearly the same insertion delay, since both sit beside the converter group's pads, so the insertion delay cancels. After 0.25 ns of uncertainty and a 5% derate on the 25 ns path (1.3 ns), about 7.3 ns of slack is left. CNV is launched on a core edge between SCLK edges, so its 3.4 ns output budget against the SCLK edge at the pin has half an SCLK period to spare.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The limit is 3.0 ns at slow from ``u_pll/CLK`` to the registers. The farthest register is about 4 mm Manhattan from the PLL pin in the north-east corner. A buffered trunk costs about 0.1 ns per 200 um segment at slow, so the trunk to the far channel centres takes about 2 ns and the leaf levels the rest. The tree is therefore built as a designed trunk from the PLL pin to the centres of channels A, B and the combiner channel, with the SRAM taps taken early.
+
+Combiner loop
+~~~~~~~~~~~~~
+
+From the last despread value to the last weight write and the decision: pass 1 tail about 16 cycles, the divider 41 cycles plus about 10 for the decision and the gain, pass 2 256 cycles plus one wait for each arriving value of the next job (about 35 at four lanes, 70 at eight), and about 10 cycles of pipeline. That is about 370 cycles at four lanes and 400 at eight, against 560.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of 1.2 V, 36 mV, on each of VDD, VSS, VDDA and VSSA. VDDA carries only the PLL's 3 mA, so its straps from the analog pad are sized for electromigration rather than drop. The core grid is fed from four VDD and four VSS pads, one pair on each side, through the core ring on the two top metals.
+
+Verification
+------------
+
+The reference model (``model/``) implements the interface note at transaction level and bit for bit. Its generator builds the scenarios (channels, codes, configuration) and writes the testbench's stimulus and expected decision packets into ``tests/cases``. The self-checking testbench drives only the chip's pins and the PLL's reference, and compares every decision packet with the model's. Runs that reset or disturb the chip check the reset rules of the interface note at the pins.

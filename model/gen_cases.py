@@ -1,0 +1,576 @@
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import arx_model as arx  # noqa: E402
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases')
+ROLLOFF = 0.5
+PULSE_SPAN = 4                 # chips either side of a pulse
+CHIP_INPUT_SAMPLES = 8
+PATH_DECAY = 30.0              # resampled samples, amplitude of later paths
+ELEMENT_DELAY = 2.0            # input samples between neighbours at half a wavelength, end-fire
+RUN_ROTATE = 0b101
+STOP_ROTATE = 0b100
+
+# Every run is checked under all of these; the expected packets must not change.
+TIMINGS = [
+    arx.Timing(),
+    arx.Timing(lanes=8, decimator=16, history=40, combiner_loop=200, skip_in_order=False, packet_shift=-60),
+    arx.Timing(history=250, combiner_loop=560, packet_shift=192),
+    arx.Timing(lanes=8, history=150, combiner_loop=560, skip_delay=40, packet_shift=100),
+]
+
+
+# TRANSMITTERS AND CHANNEL
+@dataclass
+class Path:
+    delay: float                 # resampled samples
+    gain: complex
+    angle: float                 # radians from broadside
+
+
+@dataclass
+class Modem:
+    user: int
+    phase: int
+    member: int
+    paths: list
+    fingers: list
+    train: int = 2
+    symbols: dict = field(default_factory=dict)
+
+    @property
+    def code(self):
+        return arx.gold_code(self.member)
+
+    @property
+    def code_word(self):
+        return arx.code_word(self.code)
+
+
+def raised_cosine(x):
+    """Nyquist pulse in chips."""
+    x = np.asarray(x, dtype=float)
+    edge = np.isclose(np.abs(2 * ROLLOFF * x), 1.0)
+    safe = np.where(edge, 0.0, x)
+    value = np.sinc(safe) * np.cos(np.pi * ROLLOFF * safe) / (1 - (2 * ROLLOFF * safe) ** 2)
+    return np.where(edge, np.pi / 4 * np.sinc(1 / (2 * ROLLOFF)), value)
+
+
+def qpsk(bits):
+    return ((1 - 2 * (bits >> 1)) + 1j * (1 - 2 * (bits & 1))) / np.sqrt(2)
+
+
+def make_symbols(modem, first_symbol, count, rng):
+    """Random QPSK bits for absolute symbols 0..count-1, training from first_symbol on."""
+    bits = rng.integers(0, 4, count)
+    bits[first_symbol:first_symbol + modem.train] = 0
+    modem.symbols = {s: int(bits[s]) for s in range(count)}
+
+
+def element_gains(rng, path):
+    spread = 1 + 0.15 * rng.standard_normal(arx.ELEMENTS)
+    return path.gain * spread
+
+
+def synthesize(frames, modems, doppler, amplitude, noise, rng):
+    """Passband converter samples, float, [frame, element]. Chip n of a modem
+    leaves at 4 (1 + a) + 4 (phase + 2 n) input samples of its own clock."""
+    t = np.arange(frames, dtype=float)[:, None]
+    element = np.arange(arx.ELEMENTS)[None, :] - (arx.ELEMENTS - 1) / 2
+    signal = np.zeros((frames, arx.ELEMENTS))
+    for modem in modems:
+        count = len(modem.symbols)
+        data = qpsk(np.array([modem.symbols[s] for s in range(count)]))
+        chips = (data[:, None] * (1 - 2 * modem.code)[None, :]).reshape(-1)
+        origin = 4 * (1 + doppler) + 4 * modem.phase
+        power = sum(abs(p.gain) ** 2 for p in modem.paths)
+        for path in modem.paths:
+            gains = element_gains(rng, path) / np.sqrt(power)
+            offsets = 4 * path.delay + ELEMENT_DELAY * element * np.sin(path.angle)
+            tau = (1 + doppler) * t - offsets
+            nearest = np.floor((tau - origin) / CHIP_INPUT_SAMPLES).astype(np.int64)
+            baseband = np.zeros(tau.shape, dtype=complex)
+            for k in range(-PULSE_SPAN, PULSE_SPAN + 1):
+                n = nearest + k
+                inside = (n >= 0) & (n < chips.size)
+                value = np.where(inside, chips[np.clip(n, 0, chips.size - 1)], 0)
+                baseband += value * raised_cosine((tau - origin - CHIP_INPUT_SAMPLES * n) / CHIP_INPUT_SAMPLES)
+            carrier = np.exp(2j * np.pi * tau / 4)
+            signal += amplitude * np.real(gains[None, :] * baseband * carrier)
+    return signal + noise * rng.standard_normal(signal.shape)
+
+
+def quantize(signal):
+    rounded = np.round(signal)
+    clipped = int(np.sum((rounded > 32767) | (rounded < -32768)))
+    return np.clip(rounded, -32768, 32767).astype(np.int64), clipped
+
+
+# FLOATING-POINT RECEIVER
+def float_history(adc, positions, rotate_en):
+    x = adc.astype(float)
+    phase = np.arange(x.shape[0]) % 4
+    mixer = np.array([1, -1j, -1, 1j])[phase][:, None]
+    u = x * mixer
+    taps = np.array(arx.DECIMATOR_TAPS, dtype=float) / 16
+    count = x.shape[0] // 4
+    padded = np.concatenate([np.zeros((3, arx.ELEMENTS), dtype=complex), u[:4 * count]])
+    v = sum(tap * padded[6 - k: 6 - k + 4 * count: 4] for k, tap in enumerate(taps))
+    history = np.zeros((len(positions), arx.ELEMENTS), dtype=complex)
+    for k, (i, mu) in enumerate(positions):
+        rows = [v[j] if 0 <= j < count else np.zeros(arx.ELEMENTS) for j in range(i - 1, i + 3)]
+        x0, x1, x2, x3 = rows
+        m = mu / 2 ** 20
+        d1 = x2 - x0
+        d2 = 2 * x0 - 5 * x1 + 4 * x2 - x3
+        d3 = -x0 + 3 * x1 - 3 * x2 + x3
+        value = x1 + m / 2 * (d1 + m * (d2 + m * d3))
+        history[k] = value * np.exp(2j * np.pi * m) if rotate_en else value
+    return history
+
+
+def float_receiver(history, jobs, settings):
+    """NLMS in floating point with the step the specified arithmetic gives:
+    w += MU e conj(z) / (P + DELTA 2^16), weights in units of 1.0."""
+    weights = {}
+    decisions = {}
+    amplitude = settings['DEC_AMP']
+    for job in jobs:
+        if job.skip:
+            continue
+        w = weights.setdefault(job.user, np.zeros(arx.TAPS, dtype=complex))
+        signs = arx.code_signs(job.code)
+        index = job.b + np.array(job.delays)[:, None] + 2 * np.arange(arx.CHIPS)[None, :]
+        z = (np.einsum('c,fce->fe', signs, history[index]) / 32).reshape(arx.TAPS)
+        y = np.sum(w * z)
+        decision = amplitude * ((1 if y.real >= 0 else -1) + 1j * (1 if y.imag >= 0 else -1))
+        reference = amplitude * (1 + 1j) if job.training else decision
+        power = np.sum(np.abs(z) ** 2)
+        w += settings['MU'] * (reference - y) * np.conj(z) / (power + settings['DELTA'] * 65536)
+        decisions[(job.user, job.symbol)] = (y, (2 if y.real < 0 else 0) | (1 if y.imag < 0 else 0))
+    return decisions
+
+
+# PACKETS
+def write(frame, address, data):
+    return (frame, arx.OP_WRITE, address, data & 0xFFFFFFFF)
+
+
+def user_word(enable, phase, train):
+    return (train & 0xFF) << 8 | (phase & 0x3F) << 1 | (enable & 1)
+
+
+def setup_packets(modems, settings, frame=0):
+    packets = [write(frame, arx.MU, settings['MU']), write(frame, arx.DELTA, settings['DELTA']),
+               write(frame, arx.DEC_AMP, settings['DEC_AMP'])]
+    for modem in modems:
+        packets.append(write(frame, arx.CODE_BASE + modem.user, modem.code_word))
+    for modem in modems:
+        for f, delay in enumerate(modem.fingers):
+            packets.append(write(frame, arx.DELAY_BASE + 16 * modem.user + f, delay))
+    return packets
+
+
+def enable_packets(modems, frame):
+    return [write(frame, arx.USER_BASE + m.user, user_word(1, m.phase, m.train)) for m in modems]
+
+
+# MODEL RUNS
+class TimingDependence(Exception):
+    pass
+
+
+def run_session(adc, packets, end_frame, reset_frame=None, after_reset=False):
+    """Runs one session under every timing; returns the nominal core and its packets."""
+    results = []
+    for timing in TIMINGS:
+        core = arx.Core(adc, packets, timing, end_frame=end_frame, after_reset=after_reset)
+        until = None
+        if reset_frame is not None:
+            until = reset_time(reset_frame, timing)
+        core.run(until)
+        results.append(core)
+    nominal = results[0]
+    reference = [packet for _, packet in nominal.decisions]
+    for timing, core in zip(TIMINGS[1:], results[1:]):
+        other = [packet for _, packet in core.decisions]
+        if other != reference:
+            first = next((n for n, (a, b) in enumerate(zip(reference, other)) if a != b), min(len(reference), len(other)))
+            raise TimingDependence(f'packets differ under {timing} from packet {first} '
+                                   f'({len(reference)} against {len(other)})')
+        if core.skips != nominal.skips or core.regs.status != nominal.regs.status:
+            raise TimingDependence(f'SKIPS or STATUS differ under {timing}')
+    return nominal, reference
+
+
+def reset_time(frame, timing):
+    """The reset packet leaves 300 ns after the CNV rise that follows frame F."""
+    rx = arx.RX_PERIOD_NS / arx.CORE_PERIOD_NS
+    return int(arx.FRAME_CYCLES * frame + 2 + 300 / arx.CORE_PERIOD_NS + 12 * rx) + timing.packet_shift
+
+
+# FIGURES
+def symbol_errors(core, modems, float_decisions):
+    """Data decisions compared, errors of the model and of the float receiver,
+    and their error vector magnitudes in dB against the ideal point (A, A)."""
+    by_user = {m.user: m for m in modems}
+    amplitude = core.regs.dec_amp
+    errors = float_errors = compared = 0
+    vectors = []
+    float_vectors = []
+    for job, (_, packet) in zip(core.finished_jobs, core.decisions):
+        modem = by_user[job.user]
+        if job.skip or job.training:
+            continue
+        sent = modem.symbols[(job.b - modem.phase) // arx.SYMBOL_SAMPLES]
+        ideal = amplitude * np.sqrt(2) * qpsk(np.array(sent))
+        fields = arx.split_packet(packet)
+        y, float_bits = float_decisions[(job.user, job.symbol)]
+        compared += 1
+        errors += fields['bits'] != sent
+        float_errors += float_bits != sent
+        vectors.append(abs(complex(fields['y_i'], fields['y_q']) - ideal) ** 2)
+        float_vectors.append(abs(y - ideal) ** 2)
+
+    def decibels(values):
+        return 10 * np.log10(np.mean(values) / (2 * amplitude ** 2)) if values else float('nan')
+    return compared, errors, float_errors, decibels(vectors), decibels(float_vectors)
+
+
+def adc_line(row):
+    return ''.join(f'{int(value) & 0xFFFF:04X}' for value in reversed(row))
+
+
+def write_case(name, adc, config, expect, meta):
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, 'adc.hex'), 'w') as handle:
+        handle.writelines(adc_line(row) + '\n' for row in adc)
+    with open(os.path.join(folder, 'cfg.hex'), 'w') as handle:
+        for frame, opcode, address, data in config:
+            handle.write(f'{frame:06X}0{opcode:X}{address:02X}{data:08X}\n')
+        handle.write('F' * 18 + '\n')
+    with open(os.path.join(folder, 'expect.hex'), 'w') as handle:
+        handle.writelines(f'{packet:012X}\n' for packet in expect)
+        handle.write('F' * 12 + '\n')
+    with open(os.path.join(folder, 'meta.txt'), 'w') as handle:
+        handle.write(meta.rstrip() + '\n')
+    with open(os.path.join(folder, 'README.txt'), 'w') as handle:
+        handle.write('Generated by model/gen_cases.py; do not edit\n')
+
+
+# SCENARIOS
+def random_modem(rng, user, phase, spread=58):
+    middle = np.sort(rng.choice(np.arange(8, spread - 6, 6), 2, replace=False) + rng.integers(0, 3, 2))
+    delays = [1, int(middle[0]), int(middle[1]), spread]
+    paths = []
+    for n, delay in enumerate(delays):
+        magnitude = 1.0 if n == 0 else rng.uniform(0.7, 1.0) * np.exp(-delay / PATH_DECAY)
+        paths.append(Path(delay + rng.uniform(-0.25, 0.25), magnitude * np.exp(2j * np.pi * rng.random()),
+                          rng.uniform(-0.3, 0.3)))
+    fingers = [d + k for d in delays for k in (-1, 0, 1, 2)]
+    return Modem(user, phase, user + 1, paths, fingers)
+
+
+@dataclass
+class Run:
+    name: str
+    title: str
+    modems: list
+    settings: dict
+    sessions: list               # packet lists; a core reset line ends every session but the last
+    frames: int
+    end_frame: int
+    doppler: float = 0.0
+    amplitude: float = 3000.0
+    noise: float = 1500.0
+    seed: int = 1
+    notes: list = field(default_factory=list)
+
+
+SETTINGS = dict(MU=1, DELTA=0x800, DEC_AMP=0x1000)
+
+
+def session_limits(run):
+    """Session packets and, for all but the last, the frame of the reset line."""
+    limits = []
+    for packets in run.sessions:
+        resets = [p for p in packets if p[1] == arx.OP_RESET]
+        limits.append(resets[0][0] if resets else None)
+    return limits
+
+
+def start_indices(run):
+    """s0 of every user, which depends only on the write index at enable."""
+    starts = {}
+    for packets, reset in zip(run.sessions, session_limits(run)):
+        body = [p for p in packets if p[1] != arx.OP_RESET]
+        core = arx.Core(np.zeros((run.frames, arx.ELEMENTS)), body, end_frame=run.end_frame)
+        core.run(reset_time(reset, arx.Timing()) if reset is not None else None)
+        for modem in run.modems:
+            if core.regs.enabled(modem.user):
+                s0 = core.users[modem.user].s0
+                if starts.setdefault(modem.user, s0) != s0:
+                    raise ValueError(f'user {modem.user} starts at another symbol after the reset')
+    return starts
+
+
+def build(run):
+    rng = np.random.default_rng(run.seed)
+    starts = start_indices(run)
+    symbols = run.end_frame // 248 + 8
+    for modem in run.modems:
+        make_symbols(modem, starts.get(modem.user, 0), symbols, rng)
+    adc, clipped = quantize(synthesize(run.frames, run.modems, run.doppler, run.amplitude, run.noise, rng))
+
+    expect = []
+    config = []
+    figures = []
+    for number, (packets, reset) in enumerate(zip(run.sessions, session_limits(run))):
+        body = [p for p in packets if p[1] != arx.OP_RESET]
+        core, decisions = run_session(adc, body, run.end_frame, reset, after_reset=number > 0)
+        if reset is not None:
+            check_reset_margin(core, reset)
+        expect += decisions
+        config += packets
+        history = float_history(adc, core.positions, core.regs.rotate_en)
+        float_decisions = float_receiver(history, core.finished_jobs, run.settings)
+        compared, errors, float_errors, evm, float_evm = symbol_errors(core, run.modems, float_decisions)
+        uncompensated = None
+        if run.doppler:
+            plain = float_history(adc, [(k + 1, 0) for k in range(len(core.positions))], 0)
+            uncompensated = symbol_errors(core, run.modems, float_receiver(plain, core.finished_jobs, run.settings))
+        waits = [job.written_at_end - job.written_at_admission for job in core.finished_jobs if not job.skip]
+        ages = [job.written_at_end - job.b - min(job.delays) for job in core.finished_jobs if not job.skip]
+        figures.append(dict(session=number, decisions=len(decisions), compared=compared, errors=errors,
+                            float_errors=float_errors, evm=evm, float_evm=float_evm, uncompensated=uncompensated, skips=core.skips, status=core.regs.status,
+                            rejected=core.rejected_writes, wait=max(waits, default=0),
+                            age=max(ages, default=0), jobs=core.finished_jobs, core=core))
+    return adc, clipped, config, expect, figures
+
+
+def check_reset_margin(core, reset):
+    """No decision may be in flight around the core reset."""
+    time = reset_time(reset, arx.Timing())
+    for made, _ in core.decisions:
+        if time - 4 * arx.FRAME_CYCLES < made:
+            raise TimingDependence(f'a decision at cycle {made} is too close to the core reset at {time}')
+    pending = [job for job in core.queue] + [s for s in core.users if not s.admit_ok]
+    if pending:
+        raise TimingDependence('a job is unfinished at the core reset')
+
+
+def snr_figures(run):
+    signal = run.amplitude ** 2 / 2 * (1 - ROLLOFF / 4)
+    in_band = run.noise ** 2 * (1 + ROLLOFF) * 153e3 / 612e3
+    return 10 * np.log10(signal / in_band)
+
+
+def describe(run, adc, clipped, config, expect, figures):
+    lines = [run.title, '']
+    lines += run.notes
+    if run.notes:
+        lines.append('')
+    lines.append(f'Converter frames: {len(adc)}; configuration packets: {len(config)}; '
+                 f'decision packets: {len(expect)}.')
+    users = f'{len(run.modems)} users, each' if len(run.modems) > 1 else 'one user'
+    lines.append(f'Signal: {users} at {run.amplitude:.0f} peak chip amplitude per element, '
+                 f'Gaussian noise of {run.noise:.0f} rms per sample, per-user signal to in-band noise '
+                 f'{snr_figures(run):.1f} dB at one converter, {clipped} clipped samples.')
+    if run.doppler:
+        dop = round(2 ** 20 * (1 / (1 + run.doppler) - 1))
+        lines.append(f'Doppler: compression a = {run.doppler:+.4f} on the passband signal, DOPPLER = {dop} '
+                     f'(0x{dop & 0xFFFF:04X}).')
+    lines.append(f'Registers: MU = {run.settings["MU"]}, DELTA = 0x{run.settings["DELTA"]:X}, '
+                 f'DEC_AMP = 0x{run.settings["DEC_AMP"]:X}, CTRL = 0x{RUN_ROTATE:X} while running.')
+    lines.append('')
+    lines.append('user  phase  code member  train  finger delays')
+    for modem in run.modems:
+        lines.append(f'{modem.user:4d}  {modem.phase:5d}  {modem.member:11d}  {modem.train:5d}  '
+                     + ' '.join(str(d) for d in modem.fingers))
+    lines.append('')
+    for figure in figures:
+        session = f'Session {figure["session"] + 1}: ' if len(figures) > 1 else ''
+        if figure['compared']:
+            lines.append(f'{session}{figure["decisions"]} decisions, {figure["skips"]} skipped, '
+                         f'{figure["compared"]} data decisions after training compared with the transmitted '
+                         f'symbols: {figure["errors"]} symbol errors in the bit-exact model, '
+                         f'{figure["float_errors"]} in the floating-point receiver; error vector magnitude '
+                         f'{figure["evm"]:.1f} dB and {figure["float_evm"]:.1f} dB.')
+        else:
+            lines.append(f'{session}{figure["decisions"]} decisions, {figure["skips"]} skipped, '
+                         'no data decision to compare with the transmitted symbols.')
+        if figure['uncompensated'] is not None:
+            lines.append(f'{session}without the rate word and the rotation the floating-point receiver makes '
+                         f'{figure["uncompensated"][2]} symbol errors, error vector magnitude '
+                         f'{figure["uncompensated"][4]:.1f} dB.')
+        lines.append(f'{session}largest number of samples written between an admission and the last read of '
+                     f'its job: {figure["wait"]}; oldest sample read: {figure["age"]} samples behind the write index; '
+                     f'STATUS at the end: 0x{figure["status"]:02X}.')
+        skipped = [f'user {job.user} symbol {job.symbol}' for job in figure['jobs'] if job.skip]
+        if skipped:
+            lines.append(f'{session}skipped: ' + ', '.join(skipped) + '.')
+        for time, user, finger, value in figure['rejected']:
+            lines.append(f'{session}rejected: DELAY[{user}][{finger}] = {value} at cycle {time}.')
+    lines.append('')
+    lines.append('Model assumptions: the expected packets are the same under every timing the generator tried '
+                 '(four or eight despreader lanes, combiner loops of 200 to 560 cycles, history latencies of '
+                 '40 to 250 cycles, register writes landing from 60 cycles early to 2 frames late, '
+                 'skip packets made at once or after the earlier decisions). '
+                 'A user-symbol is admitted when it becomes ready, or when the previous job of its user '
+                 'finishes, and then waits in the despreader queue. '
+                 'The symbol count in a packet starts at 0 with the first symbol after enable. '
+                 'A skipped symbol carries its training bit and decision bits 00.')
+    return '\n'.join(lines)
+
+
+def emit(run):
+    adc, clipped, config, expect, figures = build(run)
+    meta = describe(run, adc, clipped, config, expect, figures)
+    write_case(run.name, adc, config, expect, meta)
+    folder = os.path.join(CASES, run.name)
+    size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
+    summary = ', '.join(f'{f["decisions"]} decisions, {f["skips"]} skips, {f["errors"]}/{f["compared"]} '
+                        f'symbol errors (float {f["float_errors"]}), EVM {f["evm"]:.1f} dB, wait {f["wait"]}, age {f["age"]}'
+                        for f in figures)
+    print(f'{run.name}: {len(adc)} frames, {len(config)} packets, {size // 1024} KiB; {summary}')
+    return figures
+
+
+def workload():
+    rng = np.random.default_rng(11)
+    modems = [random_modem(rng, u, 32) for u in range(arx.USERS)]
+    enable = 104
+    symbols = 8
+    frames = 2380
+    stop = 2400
+    packets = setup_packets(modems, SETTINGS) + enable_packets(modems, enable)
+    packets += [write(enable, arx.CTRL, RUN_ROTATE), write(stop, arx.CTRL, STOP_ROTATE)]
+    return Run('workload', 'Full load: eight users with aligned symbols on all sixteen elements.',
+               modems, SETTINGS, [packets], frames, stop + 300, seed=12,
+               notes=[f'Every user sends {symbols} symbols after enable, two of them training (+1, +1). '
+                      'All users have phase 32 and finger delays from 0 to 60, so their jobs become ready '
+                      'with the same sample and queue eight deep. CTRL.run is cleared at frame '
+                      f'{stop}, after the last admission, so no further job starts.'])
+
+
+def small_run(name, title, users, symbols, seed, doppler=0.0, notes=()):
+    rng = np.random.default_rng(seed)
+    modems = [random_modem(rng, u, 10) for u in range(users)]
+    packets = []
+    if doppler:
+        dop = round(2 ** 20 * (1 / (1 + doppler) - 1))
+        packets.append(write(0, arx.DOPPLER, dop & 0xFFFF))
+    packets += setup_packets(modems, SETTINGS)
+    enable = 30
+    first_ready = 4 * (10 + 60 + 61) + 15
+    frames = first_ready + 248 * (symbols - 1) + 12
+    stop = frames + 24
+    packets += enable_packets(modems, enable) + [write(enable, arx.CTRL, RUN_ROTATE), write(stop, arx.CTRL, STOP_ROTATE)]
+    notes = list(notes) + [f'Every user sends {symbols} symbols after enable, two of them training (+1, +1), '
+                           f'with phase 10 and finger delays from 0 to 60. CTRL.run is cleared at frame {stop}.']
+    return Run(name, title, modems, SETTINGS, [packets], frames, stop + 300, doppler=doppler, seed=seed + 1,
+               notes=notes)
+
+
+def bypass():
+    return small_run('bypass', 'Two users in the style of the workload, for the run with the PLL bypassed.',
+                     2, 4, 21, notes=['The testbench runs this case with test_mode at 1 and ref_clk at 117.5 MHz.'])
+
+
+def doppler():
+    return small_run('doppler', 'Two users under a carrier Doppler of +0.1 percent, compensated by the resampler.',
+                     2, 7, 31, doppler=0.001,
+                     notes=['The transmitted 306 kHz carrier and the chip timing are both compressed by 1.001. '
+                            'DOPPLER is the first write, so every output set uses the matching rate word, '
+                            'and CTRL.rotate_en removes the carrier rotation.'])
+
+
+def spread():
+    paths = [Path(1.1, 1.0, 0.1), Path(12.0, 0.6 * np.exp(2.1j), -0.2),
+             Path(180.2, 0.5 * np.exp(0.7j), 0.25), Path(398.0, 0.5 * np.exp(-1.3j), -0.1)]
+    fingers = [int(round(p.delay)) + k for p in paths for k in (-1, 0, 1, 2)]
+    modem = Modem(0, 10, 1, paths, fingers)
+    rejected_frame = 200
+    frames = 4 * (10 + 124 + 461) + 20
+    stop = frames + 20
+    packets = setup_packets([modem], SETTINGS) + enable_packets([modem], 20) + [write(20, arx.CTRL, RUN_ROTATE)]
+    packets += [write(rejected_frame, arx.DELAY_BASE + 4, 401), write(stop, arx.CTRL, STOP_ROTATE)]
+    return Run('spread', 'One user whose fingers span the largest allowed delay spread, 0 to 400 samples.',
+               [modem], SETTINGS, [packets], frames, stop + 300, seed=42,
+               notes=[f'DELAY[0][4] = 401 is written at frame {rejected_frame}. It would make the spread 401, '
+                      'so it is rejected, the table keeps 11 and STATUS.cfg_reject is set.',
+                      f'A symbol of this user is ready when W = b + 461, so W - (b + dmin) = 461 at admission, '
+                      f'above the skip limit of {arx.SKIP_AGE}. Every symbol is therefore skipped under the '
+                      'skip rule as specified; any spread above 387 gives the same result.',
+                      f'CTRL.run is cleared at frame {stop}.'])
+
+
+def delays():
+    rng = np.random.default_rng(51)
+    others = [random_modem(rng, u, 60) for u in range(3)]
+    paths = [Path(31.2, 1.0, 0.05), Path(36.0, 0.7 * np.exp(1.9j), -0.15), Path(41.1, 0.5 * np.exp(-2.4j), 0.2),
+             Path(10.0, 0.4 * np.exp(0.4j), 0.1), Path(410.0, 0.4 * np.exp(2.8j), -0.05)]
+    long_fingers = list(range(30, 45)) + [410]
+    target = Modem(3, 20, 4, paths, long_fingers, train=3)
+    modems = others + [target]
+
+    enable = 50
+    queued_change = 1985
+    disable = 2100
+    shortening = 2201
+    frames = 2260
+    stop = 2400
+    packets = setup_packets(modems, SETTINGS) + enable_packets(modems, enable)
+    packets += [write(enable, arx.CTRL, RUN_ROTATE),
+                write(queued_change, arx.DELAY_BASE + 16 * 3 + 7, 46)]
+    packets += [write(disable, arx.USER_BASE + m.user, user_word(0, m.phase, m.train)) for m in others]
+    packets += [write(shortening, arx.DELAY_BASE + 16 * 3 + 15, 10), write(stop, arx.CTRL, STOP_ROTATE)]
+    return Run('delays', 'Delay changes of a queued job, then a shortening from a spread of 380 to 36.',
+               modems, SETTINGS, [packets], frames, stop + 300, seed=52,
+               notes=['Users 0 to 2 (phase 60, delays 0 to 60) and user 3 (phase 20, delays 30 to 44 and 410, '
+                      'three training symbols) become ready with the same sample for user 3 symbol 0, which '
+                      f'is admitted last and waits behind three jobs. At frame {queued_change}, while it waits, '
+                      'DELAY[3][7] goes from 37 to 46. The queued job keeps 37, symbol 1 uses 46.',
+                      f'Users 0 to 2 are disabled at frame {disable}, after their sixth symbol.',
+                      f'At frame {shortening} DELAY[3][15] goes from 410 to 10, so the spread falls from 380 to 36 '
+                      'and symbols 1 to 6 of user 3 become ready with the same sample. They are admitted one at a '
+                      'time. Symbol 1 is then 454 samples old against its new smallest delay and is skipped; '
+                      'the others are despread.',
+                      f'CTRL.run is cleared at frame {stop}.'])
+
+
+def reset_core():
+    rng = np.random.default_rng(61)
+    modems = [random_modem(rng, u, 10) for u in range(2)]
+    enable = 30
+    reset = 1150
+    frames = 4 * (10 + 60 + 61) + 15 + 248 * 3 + 12
+    stop = frames + 24
+    first = setup_packets(modems, SETTINGS) + enable_packets(modems, enable) + [write(enable, arx.CTRL, RUN_ROTATE)]
+    first.append((reset, arx.OP_RESET, 0, 0))
+    second = setup_packets(modems, SETTINGS) + enable_packets(modems, enable)
+    second += [write(enable, arx.CTRL, RUN_ROTATE), write(stop, arx.CTRL, STOP_ROTATE)]
+    return Run('reset_core', 'Traffic, a core reset packet between decisions, then the same configuration again.',
+               modems, SETTINGS, [first, second], frames, stop + 300, seed=62,
+               notes=[f'Two users, phase 10, delays 0 to 60. The core reset packet is sent at frame {reset}, '
+                      'after the decisions of the third symbol and before the fourth is ready. The configuration '
+                      'is written again from the first frame after the reset. The converter lines restart at 0, '
+                      'so the second session repeats the first from a fresh start, with one symbol more.',
+                      f'CTRL.run is cleared at frame {stop} of the second session.'])
+
+
+def main(names):
+    builders = {'workload': workload, 'doppler': doppler, 'bypass': bypass, 'spread': spread,
+                'delays': delays, 'reset_core': reset_core}
+    for name in names or builders:
+        emit(builders[name]())
+
+
+if __name__ == '__main__':
+    main(sys.argv[1:])
