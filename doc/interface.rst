@@ -41,7 +41,7 @@ Pins
      - PLL lock, synchronized
    * - ``irq``
      - out
-     - ``clk_core``
+     - ``host_tx_clk``
      - interrupt, high while ``STATUS & IRQ_EN`` is not zero
    * - ``adc_sclk[3:0]``
      - out
@@ -335,7 +335,7 @@ Weights ``w_j`` are complex with 16-bit signed parts (1.0 is 16384). For each us
 - in the first ``train`` symbols after enable the reference is ``(A, A)`` and the packet's ``training`` bit is 1; the decision bits still report the slicer
 - ``e = ref - y`` (17 bits)
 - ``D = P + (DELTA << 16)``
-- ``r = min(floor(MU * 2^40 / D), 2^24 - 1)``
+- ``r = min(floor(MU * 2^24 / D), 2^24 - 1)``
 - ``g = (sat16((r e_i) >>> 18), sat16((r e_q) >>> 18))``
 - for each j: ``dw_i = (g_i z_i + g_q z_q) >>> 8``, ``dw_q = (g_q z_i - g_i z_q) >>> 8``, ``w_j = (sat16(w_i + dw_i), sat16(w_q + dw_q))``
 

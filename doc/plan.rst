@@ -108,7 +108,7 @@ A job is admitted when the despreader starts it, and reads all its samples withi
 Combiner schedule
 -----------------
 
-Pass 1 runs as the despread values are written: for each value the combiner reads its weight and accumulates y and the input energy with one complex multiplier (four 16 x 16 products) and one complex squarer. After the last value the decision, error and step ``MU / D`` follow from a 41-step serial divider. Pass 2 reads the 256 values back from the slot and updates one weight per cycle, alternating between ``wgt0`` and ``wgt1``, so each bank reads and writes one word (two weights) every four cycles; the squarer sums the weight energy for the Doppler loop meanwhile.
+Pass 1 runs as the despread values are written: for each value the combiner reads its weight and accumulates y and the input energy with one complex multiplier (four 16 x 16 products) and one complex squarer. After the last value the decision, error and step ``MU / D`` follow from a 24-step serial divider. Pass 2 reads the 256 values back from the slot and updates one weight per cycle, alternating between ``wgt0`` and ``wgt1``, so each bank reads and writes one word (two weights) every four cycles; the squarer sums the weight energy for the Doppler loop meanwhile.
 
 Pass 2 of one user-symbol and pass 1 of the next share the weight banks and the multiplier. Pass 1 has priority, and pass 2 waits a cycle whenever a value arrives (one in about eight cycles at four lanes). The loop is then about 16 (pass 1 tail) + 50 (decision and divider) + 290 (pass 2 with waits) + 10 (pipeline) = 366 cycles against the 560-cycle limit.
 
@@ -223,7 +223,7 @@ The limit is 3.0 ns at slow from ``u_pll/CLK`` to the registers. The farthest re
 Combiner loop
 ~~~~~~~~~~~~~
 
-From the last despread value to the last weight write and the decision: pass 1 tail about 16 cycles, the divider 41 cycles plus about 10 for the decision and the gain, pass 2 256 cycles plus one wait for each arriving value of the next job (about 35 at four lanes, 70 at eight), and about 10 cycles of pipeline. That is about 370 cycles at four lanes and 400 at eight, against 560.
+From the last despread value to the last weight write and the decision: pass 1 tail about 16 cycles, the divider 24 cycles plus about 10 for the decision and the gain, pass 2 256 cycles plus one wait for each arriving value of the next job (about 35 at four lanes, 70 at eight), and about 10 cycles of pipeline. That is about 370 cycles at four lanes and 400 at eight, against 560.
 
 IR drop
 ~~~~~~~

@@ -192,7 +192,7 @@ def combine(w_i, w_q, z_i, z_q, training, amplitude, mu_word, delta_word):
     e_q = ref_q - y_q
 
     denominator = power + (delta_word << 16)
-    step = min((mu_word << 40) // denominator, (1 << 24) - 1)
+    step = min((mu_word << 24) // denominator, (1 << 24) - 1)
     g_i = sat16((step * e_i) >> 18)
     g_q = sat16((step * e_q) >> 18)
 
@@ -280,24 +280,22 @@ class Registers:
 
 
 # TIMING ASSUMPTIONS
+DESPREAD_LANES = 4
+JOB_CYCLES = FINGERS * (ELEMENTS // DESPREAD_LANES) * CHIPS
+
+
 @dataclass
 class Timing:
     """Latencies in core cycles. The bit-exact outcome must not depend on them."""
-    sample_done: int = 93          # last SDO bit of a frame's sample, from the frame start
-    decimator: int = 24            # sample done to v[m] at the resampler
-    history: int = 100             # set start to set in all history banks
-    second_set: int = 24           # extra delay of a second set from one arrival
-    lanes: int = 4
-    job_gap: int = 4               # between despreader jobs
-    admission_gap: int = 2
+    history: int = 120             # end of frame 4m + 3 to the first set of v[m] in the history
+    second_set: int = 40           # extra delay of a second set from one arrival
+    scan: int = 60                 # readiness condition to the readiness seen by admission
+    job_gap: int = 4               # end of a job to the next admission
+    admission_gap: int = 2         # skipped admission to the next admission
     combiner_loop: int = 366       # last despread value to last weight write
     skip_delay: int = 8            # admission of a skipped job to its packet
     skip_in_order: bool = True     # skip packet waits for earlier combiner work
     packet_shift: int = 0          # added to every register write's effect time
-
-    @property
-    def job_cycles(self):
-        return FINGERS * (ELEMENTS // self.lanes) * CHIPS
 
 
 CORE_PERIOD_NS = 8.51
@@ -339,16 +337,20 @@ class Job:
     admitted: int
     written_at_admission: int
     slot: int = 0
-    start: int = 0
     end: int = 0
     written_at_end: int = 0
+
+    @property
+    def age_at_admission(self):
+        return self.written_at_admission - (self.b + min(self.delays))
 
 
 @dataclass
 class UserState:
     s0: int = 0
     next_symbol: int = 0
-    ready_since: object = None
+    ready_sample: object = None    # write index with which the next symbol became ready
+    seen_at: int = 0
     admit_ok: bool = True
     pending_clear: bool = False
     w_i: np.ndarray = field(default_factory=lambda: np.zeros(TAPS, dtype=np.int64))
@@ -387,11 +389,9 @@ class Core:
         self.positions = []
 
         self.users = [UserState() for _ in range(USERS)]
-        self.queue = []
-        self.despreader_free = 0
         self.despreader_busy = False
+        self.despreader_free = 0
         self.combiner_free = 0
-        self.last_admission = -10
         self.slot = 0
         self.finished_jobs = []
         self.decisions = []
@@ -410,7 +410,7 @@ class Core:
         timing = self.timing
         end = until if until is not None else self.end_frame * FRAME_CYCLES
         for m in range(self.v_i.shape[0]):
-            self.schedule(FRAME_CYCLES * (4 * m + 3) + timing.sample_done + timing.decimator, 'arrival', m)
+            self.schedule(FRAME_CYCLES * (4 * m + 4) + timing.history, 'resample', m)
         for (packet, time) in zip(self.packets, packet_times(self.packets, timing, self.after_reset)):
             self.schedule(time, 'packet', packet)
         while self.events and self.events[0][0] <= end:
@@ -420,29 +420,24 @@ class Core:
         return self
 
     # RESAMPLER
-    def on_arrival(self, m):
-        self.schedule(self.now, 'resample', m)
-
     def on_resample(self, m):
-        i = self.position >> 20
-        if i != m - 2:
-            return
-        mu = self.position & 0xFFFFF
-        k = self.produced
-        h_i, h_q = resample_set(self.v_i, self.v_q, i, mu, self.regs.rotate_en)
-        self.hist_i[k] = h_i
-        self.hist_q[k] = h_q
-        self.produced += 1
-        self.positions.append((i, mu))
-        self.position += (1 << 20) + self.dop
-        self.schedule(self.now + self.timing.history, 'history', k)
-        if (self.position >> 20) == m - 2:
-            self.schedule(self.now + self.timing.second_set, 'resample', m)
+        delay = 0
+        while (self.position >> 20) == m - 2:
+            i = self.position >> 20
+            mu = self.position & 0xFFFFF
+            k = self.produced
+            h_i, h_q = resample_set(self.v_i, self.v_q, i, mu, self.regs.rotate_en)
+            self.hist_i[k] = h_i
+            self.hist_q[k] = h_q
+            self.produced += 1
+            self.positions.append((i, mu))
+            self.position += (1 << 20) + self.dop
+            self.schedule(self.now + delay, 'history', k)
+            delay += self.timing.second_set
 
     def on_history(self, k):
         self.written = k + 1
         self.update_readiness()
-        self.try_admit()
 
     # REGISTER WRITES
     def on_packet(self, packet):
@@ -537,87 +532,84 @@ class Core:
         phase = self.regs.phase(u)
         state.s0 = max(0, -((phase - self.written) // SYMBOL_SAMPLES))
         state.next_symbol = 0
-        state.ready_since = None
+        state.ready_sample = None
         if state.admit_ok:
             state.w_i[:] = 0
             state.w_q[:] = 0
         else:
             state.pending_clear = True
 
-    # ADMISSION
+    # READINESS
     def symbol_start(self, u, s):
         return SYMBOL_SAMPLES * self.users[u].s0 + self.regs.phase(u) + SYMBOL_SAMPLES * s
 
     def update_readiness(self):
+        """Stamps each user's next symbol with the write index at which it became ready;
+        admission sees the stamp one scan later."""
         for u, state in enumerate(self.users):
-            if not self.regs.enabled(u):
-                state.ready_since = None
-                continue
             b = self.symbol_start(u, state.next_symbol)
-            if b + max(self.regs.delay[u]) + 60 < self.written:
-                if state.ready_since is None:
-                    state.ready_since = self.written
+            if self.regs.enabled(u) and b + max(self.regs.delay[u]) + 60 < self.written:
+                if state.ready_sample is None:
+                    state.ready_sample = self.written
+                    state.seen_at = self.now + self.timing.scan
+                    self.schedule(state.seen_at, 'scan')
             else:
-                state.ready_since = None
+                state.ready_sample = None
 
+    def on_scan(self, _):
+        self.try_admit()
+
+    # ADMISSION
     def try_admit(self):
-        if not self.regs.run:
+        if not self.regs.run or self.despreader_busy or self.now < self.despreader_free:
             return
-        candidates = [(state.ready_since, u) for u, state in enumerate(self.users)
-                      if self.regs.enabled(u) and state.admit_ok and not state.pending_clear
-                      and state.ready_since is not None]
-        for _, u in sorted(candidates):
-            self.admit(u, max(self.now, self.last_admission + self.timing.admission_gap))
+        candidates = [(state.ready_sample, u) for u, state in enumerate(self.users)
+                      if state.ready_sample is not None and state.seen_at <= self.now
+                      and state.admit_ok and not state.pending_clear]
         if candidates:
-            self.start_despreader()
+            self.admit(min(candidates)[1])
 
-    def admit(self, u, time):
+    def admit(self, u):
         regs = self.regs
         state = self.users[u]
         s = state.next_symbol
         delays = list(regs.delay[u])
         b = self.symbol_start(u, s)
         skip = self.written - (b + min(delays)) > SKIP_AGE
-        job = Job(u, s, b, delays, regs.code[u], s < regs.train(u), skip, time, self.written)
-        self.last_admission = time
+        job = Job(u, s, b, delays, regs.code[u], s < regs.train(u), skip, self.now, self.written)
         state.admit_ok = False
         state.next_symbol += 1
-        state.ready_since = None
+        state.ready_sample = None
         if skip:
             self.skips = min(self.skips + 1, 0xFFFF)
             regs.status |= STATUS_SYMBOL_SKIP
-            ready = time + self.timing.skip_delay
+            ready = self.now + self.timing.skip_delay
             if self.timing.skip_in_order:
                 ready = max(ready, self.combiner_free)
             self.schedule(ready, 'skipped', job)
+            self.despreader_free = self.now + self.timing.admission_gap
+            self.schedule(self.despreader_free, 'scan')
         else:
             job.slot = self.slot
             self.slot = (self.slot + 1) % 4
-            self.queue.append(job)
+            job.end = self.now + JOB_CYCLES
+            self.despreader_busy = True
+            self.schedule(job.end, 'despread', job)
         self.update_readiness()
 
     # DESPREADER
-    def start_despreader(self):
-        if self.despreader_busy or not self.queue:
-            return
-        job = self.queue.pop(0)
-        job.start = max(self.now, self.despreader_free, job.admitted)
-        job.end = job.start + self.timing.job_cycles
-        self.despreader_busy = True
-        self.schedule(job.end, 'despread', job)
-
     def on_despread(self, job):
         job.written_at_end = self.written
         if self.written - (job.b + min(job.delays)) > HISTORY_DEPTH:
             raise RuntimeError(f'user {job.user} symbol {job.symbol}: history overwritten before its last read')
         job.z = despread(self.hist_i, self.hist_q, job.b, job.delays, job.code)
-        self.busy_cycles = min(self.busy_cycles + self.timing.job_cycles, 0xFFFFFFFF)
+        self.busy_cycles = min(self.busy_cycles + JOB_CYCLES, 0xFFFFFFFF)
         self.despreader_busy = False
         self.despreader_free = self.now + self.timing.job_gap
+        self.schedule(self.despreader_free, 'scan')
         done = max(self.now + self.timing.combiner_loop, self.combiner_free)
         self.combiner_free = done
         self.schedule(done, 'combined', job)
-        self.start_despreader()
 
     # COMBINER
     def on_combined(self, job):

@@ -17,12 +17,26 @@ RUN_ROTATE = 0b101
 STOP_ROTATE = 0b100
 
 # Every run is checked under all of these; the expected packets must not change.
-TIMINGS = [
-    arx.Timing(),
-    arx.Timing(lanes=8, decimator=16, history=40, combiner_loop=200, skip_in_order=False, packet_shift=-60),
-    arx.Timing(history=250, combiner_loop=560, packet_shift=192),
-    arx.Timing(lanes=8, history=150, combiner_loop=560, skip_delay=40, packet_shift=100),
-]
+TIMING_RANGES = dict(history=(40, 300), second_set=(20, 60), scan=(0, 300), job_gap=(0, 10),
+                     admission_gap=(2, 10), combiner_loop=(200, 560), skip_delay=(2, 40),
+                     packet_shift=(-60, 192))
+
+
+def timing_corners():
+    low = {name: bounds[0] for name, bounds in TIMING_RANGES.items()}
+    high = {name: bounds[1] for name, bounds in TIMING_RANGES.items()}
+    timings = [arx.Timing(), arx.Timing(**low, skip_in_order=False), arx.Timing(**high)]
+    for late in ('history', 'scan', 'combiner_loop', 'packet_shift'):
+        timings.append(arx.Timing(**dict(low, **{late: high[late]})))
+        timings.append(arx.Timing(**dict(high, **{late: low[late]}), skip_in_order=False))
+    rng = np.random.default_rng(7)
+    for _ in range(8):
+        drawn = {name: int(rng.integers(a, b + 1)) for name, (a, b) in TIMING_RANGES.items()}
+        timings.append(arx.Timing(**drawn, skip_in_order=bool(rng.integers(0, 2))))
+    return timings
+
+
+TIMINGS = timing_corners()
 
 
 # TRANSMITTERS AND CHANNEL
@@ -136,7 +150,7 @@ def float_history(adc, positions, rotate_en):
 
 def float_receiver(history, jobs, settings):
     """NLMS in floating point with the step the specified arithmetic gives:
-    w += MU e conj(z) / (P + DELTA 2^16), weights in units of 1.0."""
+    w += (MU / 2^16) e conj(z) / (P + DELTA 2^16), weights in units of 1.0."""
     weights = {}
     decisions = {}
     amplitude = settings['DEC_AMP']
@@ -151,7 +165,7 @@ def float_receiver(history, jobs, settings):
         decision = amplitude * ((1 if y.real >= 0 else -1) + 1j * (1 if y.imag >= 0 else -1))
         reference = amplitude * (1 + 1j) if job.training else decision
         power = np.sum(np.abs(z) ** 2)
-        w += settings['MU'] * (reference - y) * np.conj(z) / (power + settings['DELTA'] * 65536)
+        w += settings['MU'] / 65536 * (reference - y) * np.conj(z) / (power + settings['DELTA'] * 65536)
         decisions[(job.user, job.symbol)] = (y, (2 if y.real < 0 else 0) | (1 if y.imag < 0 else 0))
     return decisions
 
@@ -293,7 +307,11 @@ class Run:
     notes: list = field(default_factory=list)
 
 
-SETTINGS = dict(MU=1, DELTA=0x800, DEC_AMP=0x1000)
+SETTINGS = dict(MU=0x8000, DELTA=0x0100, DEC_AMP=0x1000)
+SETTINGS_REASON = ('MU is raised from its reset value 0x1000 (mu = 1/16) to 0x8000 (mu = 1/2) because a run '
+                   'has only two training symbols and a few data symbols per user. With mu = 1/16 the output '
+                   'reaches only a small part of DEC_AMP within the run (error vector magnitude about -1 dB), '
+                   'so the decisions sit close to the slicer thresholds. DELTA and DEC_AMP keep their reset values.')
 
 
 def session_limits(run):
@@ -323,7 +341,7 @@ def start_indices(run):
 def build(run):
     rng = np.random.default_rng(run.seed)
     starts = start_indices(run)
-    symbols = run.end_frame // 248 + 8
+    symbols = run.frames // 248 + 8
     for modem in run.modems:
         make_symbols(modem, starts.get(modem.user, 0), symbols, rng)
     adc, clipped = quantize(synthesize(run.frames, run.modems, run.doppler, run.amplitude, run.noise, rng))
@@ -347,10 +365,12 @@ def build(run):
             uncompensated = symbol_errors(core, run.modems, float_receiver(plain, core.finished_jobs, run.settings))
         waits = [job.written_at_end - job.written_at_admission for job in core.finished_jobs if not job.skip]
         ages = [job.written_at_end - job.b - min(job.delays) for job in core.finished_jobs if not job.skip]
+        admission_ages = [job.age_at_admission for job in core.finished_jobs if not job.skip]
         figures.append(dict(session=number, decisions=len(decisions), compared=compared, errors=errors,
-                            float_errors=float_errors, evm=evm, float_evm=float_evm, uncompensated=uncompensated, skips=core.skips, status=core.regs.status,
-                            rejected=core.rejected_writes, wait=max(waits, default=0),
-                            age=max(ages, default=0), jobs=core.finished_jobs, core=core))
+                            float_errors=float_errors, evm=evm, float_evm=float_evm, uncompensated=uncompensated,
+                            skips=core.skips, status=core.regs.status, rejected=core.rejected_writes,
+                            wait=max(waits, default=0), age=max(ages, default=0),
+                            admission_age=max(admission_ages, default=0), jobs=core.finished_jobs, core=core))
     return adc, clipped, config, expect, figures
 
 
@@ -360,8 +380,7 @@ def check_reset_margin(core, reset):
     for made, _ in core.decisions:
         if time - 4 * arx.FRAME_CYCLES < made:
             raise TimingDependence(f'a decision at cycle {made} is too close to the core reset at {time}')
-    pending = [job for job in core.queue] + [s for s in core.users if not s.admit_ok]
-    if pending:
+    if core.despreader_busy or any(not state.admit_ok for state in core.users):
         raise TimingDependence('a job is unfinished at the core reset')
 
 
@@ -386,8 +405,9 @@ def describe(run, adc, clipped, config, expect, figures):
         dop = round(2 ** 20 * (1 / (1 + run.doppler) - 1))
         lines.append(f'Doppler: compression a = {run.doppler:+.4f} on the passband signal, DOPPLER = {dop} '
                      f'(0x{dop & 0xFFFF:04X}).')
-    lines.append(f'Registers: MU = {run.settings["MU"]}, DELTA = 0x{run.settings["DELTA"]:X}, '
-                 f'DEC_AMP = 0x{run.settings["DEC_AMP"]:X}, CTRL = 0x{RUN_ROTATE:X} while running.')
+    lines.append(f'Registers: MU = 0x{run.settings["MU"]:X}, DELTA = 0x{run.settings["DELTA"]:X}, '
+                 f'DEC_AMP = 0x{run.settings["DEC_AMP"]:X}, CTRL = 0x{RUN_ROTATE:X} while running. '
+                 + SETTINGS_REASON)
     lines.append('')
     lines.append('user  phase  code member  train  finger delays')
     for modem in run.modems:
@@ -409,21 +429,23 @@ def describe(run, adc, clipped, config, expect, figures):
             lines.append(f'{session}without the rate word and the rotation the floating-point receiver makes '
                          f'{figure["uncompensated"][2]} symbol errors, error vector magnitude '
                          f'{figure["uncompensated"][4]:.1f} dB.')
-        lines.append(f'{session}largest number of samples written between an admission and the last read of '
-                     f'its job: {figure["wait"]}; oldest sample read: {figure["age"]} samples behind the write index; '
-                     f'STATUS at the end: 0x{figure["status"]:02X}.')
-        skipped = [f'user {job.user} symbol {job.symbol}' for job in figure['jobs'] if job.skip]
-        if skipped:
-            lines.append(f'{session}skipped: ' + ', '.join(skipped) + '.')
+        lines.append(f'{session}oldest sample of a despread symbol: {figure["admission_age"]} samples behind the '
+                     f'write index at admission (skip limit {arx.SKIP_AGE}) and {figure["age"]} at the end of its '
+                     f'job (history depth {arx.HISTORY_DEPTH}); at most {figure["wait"]} samples written during '
+                     f'one job; STATUS at the end: 0x{figure["status"]:02X}.')
+        skipped = [f'user {job.user} symbol {job.symbol} ({job.age_at_admission} samples old)'
+                   for job in figure['jobs'] if job.skip]
+        lines.append(f'{session}skipped: ' + (', '.join(skipped) if skipped else 'none') + '.')
         for time, user, finger, value in figure['rejected']:
             lines.append(f'{session}rejected: DELAY[{user}][{finger}] = {value} at cycle {time}.')
     lines.append('')
-    lines.append('Model assumptions: the expected packets are the same under every timing the generator tried '
-                 '(four or eight despreader lanes, combiner loops of 200 to 560 cycles, history latencies of '
-                 '40 to 250 cycles, register writes landing from 60 cycles early to 2 frames late, '
-                 'skip packets made at once or after the earlier decisions). '
-                 'A user-symbol is admitted when it becomes ready, or when the previous job of its user '
-                 'finishes, and then waits in the despreader queue. '
+    lines.append(f'Model assumptions: the expected packets are the same under all {len(TIMINGS)} timings the '
+                 'generator tried, with four despreader lanes (jobs of 1,984 cycles), a history write 40 to 300 '
+                 'cycles after the end of frame 4m + 3, a readiness scan of 0 to 300 cycles, 0 to 10 cycles '
+                 'between jobs, combiner loops of 200 to 560 cycles, register writes landing from 60 cycles '
+                 'early to 2 frames late, and skip packets made at once or after the earlier decisions. '
+                 'A ready user-symbol is stamped with the write index at which it became ready, or, for the '
+                 'next symbol of a user whose previous symbol was admitted, at that admission. '
                  'The symbol count in a packet starts at 0 with the first symbol after enable. '
                  'A skipped symbol carries its training bit and decision bits 00.')
     return '\n'.join(lines)
@@ -436,7 +458,8 @@ def emit(run):
     folder = os.path.join(CASES, run.name)
     size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
     summary = ', '.join(f'{f["decisions"]} decisions, {f["skips"]} skips, {f["errors"]}/{f["compared"]} '
-                        f'symbol errors (float {f["float_errors"]}), EVM {f["evm"]:.1f} dB, wait {f["wait"]}, age {f["age"]}'
+                        f'symbol errors (float {f["float_errors"]}), EVM {f["evm"]:.1f} dB, '
+                        f'oldest sample {f["admission_age"]} at admission and {f["age"]} at job end'
                         for f in figures)
     print(f'{run.name}: {len(adc)} frames, {len(config)} packets, {size // 1024} KiB; {summary}')
     return figures
@@ -448,15 +471,18 @@ def workload():
     enable = 104
     symbols = 8
     frames = 2380
-    stop = 2400
+    stop = 2540
     packets = setup_packets(modems, SETTINGS) + enable_packets(modems, enable)
     packets += [write(enable, arx.CTRL, RUN_ROTATE), write(stop, arx.CTRL, STOP_ROTATE)]
     return Run('workload', 'Full load: eight users with aligned symbols on all sixteen elements.',
                modems, SETTINGS, [packets], frames, stop + 300, seed=12,
                notes=[f'Every user sends {symbols} symbols after enable, two of them training (+1, +1). '
-                      'All users have phase 32 and finger delays from 0 to 60, so their jobs become ready '
-                      'with the same sample and queue eight deep. CTRL.run is cleared at frame '
-                      f'{stop}, after the last admission, so no further job starts.'])
+                      'All users have phase 32 and finger delays from 0 to 60, so their symbols become ready '
+                      'with the same sample and are admitted one after another in user order, 1,984 cycles '
+                      'apart. CTRL.run is cleared at frame '
+                      f'{stop}, after the last admission of the eighth symbols and before the ninth are ready, '
+                      'so no further job starts. The converter lines end before that, and the bench '
+                      'drives zeros for the remaining frames.'])
 
 
 def small_run(name, title, users, symbols, seed, doppler=0.0, notes=()):
@@ -505,9 +531,9 @@ def spread():
                [modem], SETTINGS, [packets], frames, stop + 300, seed=42,
                notes=[f'DELAY[0][4] = 401 is written at frame {rejected_frame}. It would make the spread 401, '
                       'so it is rejected, the table keeps 11 and STATUS.cfg_reject is set.',
-                      f'A symbol of this user is ready when W = b + 461, so W - (b + dmin) = 461 at admission, '
-                      f'above the skip limit of {arx.SKIP_AGE}. Every symbol is therefore skipped under the '
-                      'skip rule as specified; any spread above 387 gives the same result.',
+                      'A symbol of this user is ready when sample b + 460 is written and is admitted at once, '
+                      'so its oldest sample is 461 samples behind the write index at admission, within the '
+                      f'skip limit of {arx.SKIP_AGE}, and every symbol is despread.',
                       f'CTRL.run is cleared at frame {stop}.'])
 
 
@@ -515,33 +541,37 @@ def delays():
     rng = np.random.default_rng(51)
     others = [random_modem(rng, u, 60) for u in range(3)]
     paths = [Path(31.2, 1.0, 0.05), Path(36.0, 0.7 * np.exp(1.9j), -0.15), Path(41.1, 0.5 * np.exp(-2.4j), 0.2),
-             Path(10.0, 0.4 * np.exp(0.4j), 0.1), Path(410.0, 0.4 * np.exp(2.8j), -0.05)]
+             Path(26.0, 0.4 * np.exp(0.4j), 0.1), Path(410.0, 0.4 * np.exp(2.8j), -0.05)]
     long_fingers = list(range(30, 45)) + [410]
     target = Modem(3, 20, 4, paths, long_fingers, train=3)
     modems = others + [target]
 
     enable = 50
-    queued_change = 1985
+    waiting_change = 1985
+    running_change = 2050
     disable = 2100
     shortening = 2201
     frames = 2260
     stop = 2400
     packets = setup_packets(modems, SETTINGS) + enable_packets(modems, enable)
     packets += [write(enable, arx.CTRL, RUN_ROTATE),
-                write(queued_change, arx.DELAY_BASE + 16 * 3 + 7, 46)]
+                write(waiting_change, arx.DELAY_BASE + 16 * 3 + 7, 46),
+                write(running_change, arx.DELAY_BASE + 16 * 3 + 8, 47)]
     packets += [write(disable, arx.USER_BASE + m.user, user_word(0, m.phase, m.train)) for m in others]
-    packets += [write(shortening, arx.DELAY_BASE + 16 * 3 + 15, 10), write(stop, arx.CTRL, STOP_ROTATE)]
-    return Run('delays', 'Delay changes of a queued job, then a shortening from a spread of 380 to 36.',
+    packets += [write(shortening, arx.DELAY_BASE + 16 * 3 + 15, 26), write(stop, arx.CTRL, STOP_ROTATE)]
+    return Run('delays', 'Delay writes to a waiting and to a running job, then a shortening from a spread of 380 to 21.',
                modems, SETTINGS, [packets], frames, stop + 300, seed=52,
                notes=['Users 0 to 2 (phase 60, delays 0 to 60) and user 3 (phase 20, delays 30 to 44 and 410, '
                       'three training symbols) become ready with the same sample for user 3 symbol 0, which '
-                      f'is admitted last and waits behind three jobs. At frame {queued_change}, while it waits, '
-                      'DELAY[3][7] goes from 37 to 46. The queued job keeps 37, symbol 1 uses 46.',
+                      'is admitted last and waits behind three jobs of 1,984 cycles.',
+                      f'At frame {waiting_change}, while user 3 symbol 0 waits, DELAY[3][7] goes from 37 to 46, '
+                      'and symbol 0 is despread with 46. '
+                      f'At frame {running_change}, while symbol 0 runs, DELAY[3][8] goes from 38 to 47, '
+                      'so symbol 0 keeps 38 and symbol 1 uses 47.',
                       f'Users 0 to 2 are disabled at frame {disable}, after their sixth symbol.',
-                      f'At frame {shortening} DELAY[3][15] goes from 410 to 10, so the spread falls from 380 to 36 '
-                      'and symbols 1 to 6 of user 3 become ready with the same sample. They are admitted one at a '
-                      'time. Symbol 1 is then 454 samples old against its new smallest delay and is skipped; '
-                      'the others are despread.',
+                      f'At frame {shortening} DELAY[3][15] goes from 410 to 26, so the spread falls from 380 to 21 '
+                      'and symbols 1 to 7 of user 3 become ready with the same sample. They are admitted one at '
+                      'a time, each after the last weight write of the one before.',
                       f'CTRL.run is cleared at frame {stop}.'])
 
 

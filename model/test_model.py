@@ -108,22 +108,21 @@ def test_nlms_step_from_zero_weights():
     z_i = rng.integers(-900, 900, arx.TAPS)
     z_q = rng.integers(-900, 900, arx.TAPS)
     zero = np.zeros(arx.TAPS, dtype=np.int64)
-    first = arx.combine(zero, zero, z_i, z_q, True, 4096, 1, 0x100)
+    first = arx.combine(zero, zero, z_i, z_q, True, 4096, 0x8000, 0x100)
     assert (first.y_i, first.y_q, first.bits) == (0, 0, 0)
-    second = arx.combine(first.w_i, first.w_q, z_i, z_q, True, 4096, 1, 0x100)
+    second = arx.combine(first.w_i, first.w_q, z_i, z_q, True, 4096, 0x8000, 0x100)
     power = float(np.sum(z_i ** 2 + z_q ** 2))
-    expected = 4096 * power / (power + (0x100 << 16))
-    assert abs(second.y_i - expected) < 0.02 * expected
-    assert abs(second.y_q - expected) < 0.02 * expected
+    expected = 4096 * 0x8000 / 65536 * power / (power + (0x100 << 16))
+    assert abs(second.y_i - expected) < 0.03 * expected
+    assert abs(second.y_q - expected) < 0.03 * expected
 
 
-def test_step_saturates_with_register_defaults():
-    rng = np.random.default_rng(7)
-    z_i = rng.integers(-900, 900, arx.TAPS)
-    z_q = rng.integers(-900, 900, arx.TAPS)
+def test_step_is_mu_over_65536():
     zero = np.zeros(arx.TAPS, dtype=np.int64)
-    result = arx.combine(zero, zero, z_i, z_q, True, 0x1000, 0x1000, 0x100)
-    assert result.step == (1 << 24) - 1
+    defaults = arx.combine(zero, zero, zero, zero, True, 0x1000, 0x1000, 0x100)
+    assert defaults.step == 0x1000
+    largest = arx.combine(zero, zero, zero, zero, True, 0x1000, 0xFFFF, 1)
+    assert largest.step == 0xFFFF << 8 < (1 << 24) - 1
 
 
 def test_delay_rejection_and_register_masks():
@@ -156,13 +155,13 @@ def test_write_index_and_second_sets():
         assert (i << 20) + mu == (1 << 20) + k * step
     timing = arx.Timing()
     last = max(m for m in range(core.v_i.shape[0])
-               if arx.FRAME_CYCLES * (4 * m + 3) + timing.sample_done + timing.decimator <= 4000 * arx.FRAME_CYCLES)
+               if arx.FRAME_CYCLES * (4 * m + 4) + timing.history <= 4000 * arx.FRAME_CYCLES)
     expected = sum(1 for k in range(2000) if ((1 << 20) + k * step) >> 20 <= last - 2)
     assert len(core.positions) == expected > last - 2
 
 
-@pytest.mark.parametrize('name', ['workload'])
-def test_case_files_match_model(name, tmp_path):
+@pytest.mark.parametrize('name', ['workload', 'doppler', 'bypass', 'spread', 'delays', 'reset_core'])
+def test_case_files_match_model(name):
     folder = os.path.join(gen.CASES, name)
     if not os.path.isdir(folder):
         pytest.fail(f'{folder} is missing; run model/gen_cases.py')
@@ -172,6 +171,66 @@ def test_case_files_match_model(name, tmp_path):
         listed = [int(line, 16) for line in handle if line.strip() != 'F' * 12]
     assert listed == expect
     assert listed[:-1] + [listed[-1] ^ 1] != expect
+
+
+def test_timing_check_detects_a_racing_write():
+    run = gen.delays()
+    packets = run.sessions[0]
+    index = next(n for n, packet in enumerate(packets) if packet[0] == 2050)
+    packets[index] = (2041,) + packets[index][1:]
+    with pytest.raises(gen.TimingDependence):
+        gen.build(run)
+
+
+# ADMISSION
+def idle_core(packets, frames=2400, timing=None):
+    return arx.Core(np.zeros((frames, arx.ELEMENTS)), packets, timing, end_frame=frames).run()
+
+
+def enable(user, phase):
+    return gen.write(30, arx.USER_BASE + user, gen.user_word(1, phase, 2))
+
+
+def test_jobs_run_one_at_a_time_in_order_of_readiness():
+    timing = arx.Timing(job_gap=6)
+    packets = [gen.write(0, arx.DELAY_BASE + 16 * u + 15, 60) for u in range(3)]
+    packets += [enable(2, 10), enable(0, 10), enable(1, 12), gen.write(30, arx.CTRL, 1)]
+    core = idle_core(packets, 1000, timing)
+    first = [(job.user, job.symbol) for job in core.finished_jobs[:3]]
+    assert first == [(0, 0), (2, 0), (1, 0)]
+    starts = [job.admitted for job in core.finished_jobs[:3]]
+    assert starts[1] - starts[0] == starts[2] - starts[1] == arx.JOB_CYCLES + 6
+    assert core.finished_jobs[1].written_at_admission == core.finished_jobs[0].written_at_admission + 5
+
+
+def test_waiting_symbol_takes_a_delay_write_and_running_job_keeps_its_own():
+    packets = [gen.write(0, arx.DELAY_BASE + 16 * u + 15, 60) for u in range(2)]
+    packets += [enable(0, 10), enable(1, 10), gen.write(30, arx.CTRL, 1)]
+    core = idle_core(packets, 600)
+    admitted = [job.admitted for job in core.finished_jobs[:2]]
+    waiting = admitted[0] // arx.FRAME_CYCLES + 5
+    running = admitted[1] // arx.FRAME_CYCLES + 5
+    packets += [gen.write(waiting, arx.DELAY_BASE + 16 + 3, 33), gen.write(running, arx.DELAY_BASE + 16 + 4, 44)]
+    core = idle_core(packets, 900)
+    jobs = [job for job in core.finished_jobs if job.user == 1]
+    assert jobs[0].delays[3:5] == [33, 0]
+    assert jobs[1].delays[3:5] == [33, 44]
+
+
+def test_stale_symbol_is_skipped_and_the_next_is_despread():
+    rng = np.random.default_rng(8)
+    adc = rng.integers(-3000, 3000, (3400, arx.ELEMENTS))
+    packets = [gen.write(0, arx.DELAY_BASE + 15, 60), enable(0, 10), gen.write(30, arx.CTRL, 4),
+               gen.write(2600, arx.CTRL, 5)]
+    core = arx.Core(adc, packets, end_frame=3400).run()
+    ages = [(job.symbol, job.skip, job.age_at_admission) for job in core.finished_jobs]
+    skipped = [age for _, skip, age in ages if skip]
+    despread = [age for _, skip, age in ages if not skip]
+    assert skipped and min(skipped) > arx.SKIP_AGE and max(despread) <= arx.SKIP_AGE
+    assert core.skips == len(skipped) and core.read(arx.STATUS) & arx.STATUS_SYMBOL_SKIP
+    fields = arx.split_packet(core.decisions[0][1])
+    assert (fields['skipped'], fields['y_i'], fields['y_q'], fields['count']) == (1, 0, 0, 0)
+    assert [symbol for symbol, _, _ in ages] == list(range(len(ages)))
 
 
 def test_doppler_loop_arithmetic():

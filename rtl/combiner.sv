@@ -79,34 +79,29 @@ module combiner (
 
   // SATURATION
   function automatic logic signed [15:0] sat16_from41(input logic signed [40:0] value);
-    if (value > 41'sd32767)
-      return 16'sh7fff;
-    else if (value < -41'sd32768)
-      return 16'sh8000;
-    else
+    if (value[40:15] == {26{value[40]}})
       return value[15:0];
+    else
+      return value[40] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
   function automatic logic signed [15:0] sat16_from26(input logic signed [25:0] value);
-    if (value > 26'sd32767)
-      return 16'sh7fff;
-    else if (value < -26'sd32768)
-      return 16'sh8000;
-    else
+    if (value[25:15] == {11{value[25]}})
       return value[15:0];
+    else
+      return value[25] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
-  // Split products: the low byte of the second operand is unsigned, the high byte signed.
-  function automatic logic signed [24:0] product_low(input logic signed [15:0] a, input logic [7:0] b);
-    return 25'(a) * 25'($signed({1'b0, b}));
-  endfunction
-
-  function automatic logic signed [23:0] product_high(input logic signed [15:0] a, input logic signed [7:0] b);
-    return 24'(a) * 24'(b);
-  endfunction
-
-  function automatic logic signed [32:0] product_join(input logic signed [24:0] low, input logic signed [23:0] high);
-    return 33'(low) + (33'(high) <<< 8);
+  // Folded square: the sign is taken as a ones' complement plus 2y + 1, and each cross
+  // term y[i] y[k] appears once at twice its weight.
+  function automatic logic [31:0] square(input logic signed [15:0] value);
+    logic [14:0] folded;
+    logic [31:0] sum;
+    folded = value[14:0] ^ {15{value[15]}};
+    sum = {16'd0, folded, value[15]} & {32{value[15]}};
+    for (int n = 0; n < 15; n++)
+      sum = sum + ((32'({folded >> (n + 1), 2'b01}) << (2 * n)) & {32{folded[n]}});
+    return sum;
   endfunction
 
   // SRAM READ REGISTERS
@@ -198,14 +193,14 @@ module combiner (
   logic       update_odd;
   logic [5:0] update_word;
   logic [7:0] update_tap;
-  logic [1:0] words_owed [2];           // odd taps issued and not yet written back
   logic       update_issue;
   logic       update_read;
   logic [1:0] read_use;
   logic [1:0] write_go;
   logic       clear_go;
-  logic [1:0] queue_count [2];
-  logic [63:0] queue_data [2][2];
+  logic       weight_read;
+  logic [1:0] queue_full;
+  logic [63:0] queue_data [2];
   logic [5:0] write_word [2];
   logic       clear_active;
   logic       clear_all;
@@ -216,13 +211,17 @@ module combiner (
   assign update_odd = update_count[1];
   assign update_word = update_count[7:2];
   assign update_tap = {update_count[0], update_count[7:1]};
-  assign update_issue = state == BE_UPDATE && !dv_valid && (!update_odd || words_owed[update_bank] != 2'd2);
+  assign update_issue = state == BE_UPDATE && !dv_valid;
   assign update_read = update_issue && !update_odd;
+  assign weight_read = dv_valid && !dv_index[0];
+
+  // Pass 1 reads a word for its even value only, so neither pass reads a bank in more than two
+  // cycles in a row, and one queued word a bank is written before the next one arrives.
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_use[b] = (dv_valid && dv_index[7] == b[0]) || (update_read && update_bank == b[0]);
-      write_go[b] = queue_count[b] != 2'd0 && !read_use[b];
+      read_use[b] = (weight_read && dv_index[7] == b[0]) || (update_read && update_bank == b[0]);
+      write_go[b] = queue_full[b] && !read_use[b];
     end
     clear_go = clear_active && read_use == 2'b00 && write_go == 2'b00;
 
@@ -231,7 +230,7 @@ module combiner (
         bank_addr[b] = clear_addr;
       else if (write_go[b])
         bank_addr[b] = {update_user, write_word[b]};
-      else if (dv_valid && dv_index[7] == b[0])
+      else if (weight_read && dv_index[7] == b[0])
         bank_addr[b] = {pass1_user, dv_index[6:1]};
       else
         bank_addr[b] = {update_user, update_word};
@@ -241,11 +240,11 @@ module combiner (
   assign wgt0_cs = read_use[0] || write_go[0] || clear_go;
   assign wgt0_we = write_go[0] || clear_go;
   assign wgt0_addr = bank_addr[0];
-  assign wgt0_wdata = clear_go ? 64'd0 : queue_data[0][0];
+  assign wgt0_wdata = clear_go ? 64'd0 : queue_data[0];
   assign wgt1_cs = read_use[1] || write_go[1] || clear_go;
   assign wgt1_we = write_go[1] || clear_go;
   assign wgt1_addr = bank_addr[1];
-  assign wgt1_wdata = clear_go ? 64'd0 : queue_data[1][0];
+  assign wgt1_wdata = clear_go ? 64'd0 : queue_data[1];
 
   assign desp0_b_cs = update_issue && !update_slot[0];
   assign desp0_b_addr = {update_slot[1], update_tap};
@@ -254,12 +253,12 @@ module combiner (
 
   // PIPELINE CONTROL
   // Stage n holds what stage n-1 produced; pass 1 and pass 2 share every stage.
-  logic [8:1] stage_valid;
-  logic [8:1] stage_update;             // pass 2 tap, else pass 1 value
-  logic [8:1] stage_bank;
+  logic [7:1] stage_valid;
+  logic [7:1] stage_update;             // pass 2 tap, else pass 1 value
+  logic [7:1] stage_bank;
   logic [6:1] stage_odd;
-  logic [8:1] stage_last;
-  logic [8:1] stage_first;
+  logic [7:1] stage_last;
+  logic [7:1] stage_first;
   logic       energy_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,116 +271,121 @@ module combiner (
       stage_first <= '0;
       energy_done <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[7:1], dv_valid || update_issue};
-      stage_update <= {stage_update[7:1], !dv_valid};
-      stage_bank <= {stage_bank[7:1], dv_valid ? dv_index[7] : update_bank};
+      stage_valid <= {stage_valid[6:1], dv_valid || update_issue};
+      stage_update <= {stage_update[6:1], !dv_valid};
+      stage_bank <= {stage_bank[6:1], dv_valid ? dv_index[7] : update_bank};
       stage_odd <= {stage_odd[5:1], dv_valid ? dv_index[0] : update_odd};
-      stage_last <= {stage_last[7:1], dv_valid ? dv_index == 8'hff : update_count == 8'hff};
-      stage_first <= {stage_first[7:1], dv_valid && dv_index == 8'h00};
-      energy_done <= stage_valid[8] && !stage_update[8] && stage_last[8];
+      stage_last <= {stage_last[6:1], dv_valid ? dv_index == 8'hff : update_count == 8'hff};
+      stage_first <= {stage_first[6:1], dv_valid && dv_index == 8'h00};
+      energy_done <= stage_valid[7] && !stage_update[7] && stage_last[7];
     end
   end
 
   // OPERANDS
   logic [31:0] value_s1;
   logic [31:0] value_s2;
+  logic [2:0]  pass1_pick;               // pass 1 value: even in bank 0, even in bank 1, odd
+  logic [31:0] pass1_odd;               // odd half of the word read for an even pass 1 value
+  logic [3:0]  pass2_pick;               // pass 2 tap, one-hot bank and half of the word
+  logic [2:0]  value_pick;               // pass 1 value, slot on desp0, slot on desp1
   logic [31:0] weight_pass1;
+  logic [31:0] weight_pass2;
   logic [31:0] old_odd [2];             // odd tap of the word read for pass 2
   logic signed [15:0] operand_a_i;
   logic signed [15:0] operand_a_q;
   logic signed [15:0] operand_z_i;
-  logic signed [15:0] operand_z_q;
+  logic signed [16:0] operand_a_sum;    // a_i + a_q
+  logic signed [16:0] operand_z_k2;     // z_i - z_q for pass 1, z_i + z_q for pass 2
+  logic signed [16:0] operand_z_k3;     // z_i + z_q for pass 1, z_i - z_q for pass 2
+  logic signed [15:0] next_a_i;
+  logic signed [15:0] next_a_q;
+  logic signed [15:0] next_z_i;
+  logic signed [15:0] next_z_q;
+  logic signed [16:0] next_z_sum;
+  logic signed [16:0] next_z_difference;
   logic [31:0] carry_s3;                // pass 1 value or pass 2 old weight
   logic [31:0] carry_s4;
   logic [31:0] carry_s5;
 
-  assign weight_pass1 = stage_odd[2] ? weight_word[stage_bank[2]][31:0] : weight_word[stage_bank[2]][63:32];
+  // Registered one-hot selects keep the fanout of each select to one 32-bit word.
+  assign weight_pass1 = ({32{pass1_pick[0]}} & weight_word[0][63:32]) | ({32{pass1_pick[1]}} & weight_word[1][63:32])
+                      | ({32{pass1_pick[2]}} & pass1_odd);
+  assign weight_pass2 = ({32{pass2_pick[0]}} & weight_word[0][63:32]) | ({32{pass2_pick[1]}} & old_odd[0])
+                      | ({32{pass2_pick[2]}} & weight_word[1][63:32]) | ({32{pass2_pick[3]}} & old_odd[1]);
+  assign {next_a_i, next_a_q} = weight_pass1 | ({32{stage_update[2]}} & {gain_i, gain_q});
+  assign {next_z_i, next_z_q} = ({32{value_pick[0]}} & value_s2) | ({32{value_pick[1]}} & desp_word[0])
+                              | ({32{value_pick[2]}} & desp_word[1]);
+  assign next_z_sum = 17'(next_z_i) + 17'(next_z_q);
+  assign next_z_difference = 17'(next_z_i) - 17'(next_z_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       value_s1 <= '0;
       value_s2 <= '0;
+      pass1_pick <= '0;
+      pass1_odd <= '0;
+      pass2_pick <= '0;
+      value_pick <= '0;
       old_odd[0] <= '0;
       old_odd[1] <= '0;
       operand_a_i <= '0;
       operand_a_q <= '0;
       operand_z_i <= '0;
-      operand_z_q <= '0;
+      operand_a_sum <= '0;
+      operand_z_k2 <= '0;
+      operand_z_k3 <= '0;
       carry_s3 <= '0;
     end else begin
       value_s1 <= {dv_i, dv_q};
       value_s2 <= value_s1;
+      pass1_pick <= stage_update[1] ? 3'd0 : stage_odd[1] ? 3'b100 : stage_bank[1] ? 3'b010 : 3'b001;
+      pass2_pick <= stage_update[1] ? 4'(1) << {stage_bank[1], stage_odd[1]} : 4'd0;
+      value_pick <= stage_update[1] ? {update_slot[0], !update_slot[0], 1'b0} : 3'b001;
 
-      if (stage_valid[2] && stage_update[2] && !stage_odd[2])
-        old_odd[stage_bank[2]] <= weight_word[stage_bank[2]][31:0];
+      if (stage_valid[2] && pass2_pick[0])
+        old_odd[0] <= weight_word[0][31:0];
+      if (stage_valid[2] && pass2_pick[2])
+        old_odd[1] <= weight_word[1][31:0];
+      if (stage_valid[2] && pass1_pick[0])
+        pass1_odd <= weight_word[0][31:0];
+      if (stage_valid[2] && pass1_pick[1])
+        pass1_odd <= weight_word[1][31:0];
 
-      if (stage_update[2]) begin
-        operand_a_i <= gain_i;
-        operand_a_q <= gain_q;
-        {operand_z_i, operand_z_q} <= desp_word[update_slot[0]];
-        carry_s3 <= stage_odd[2] ? old_odd[stage_bank[2]] : weight_word[stage_bank[2]][63:32];
-      end else begin
-        {operand_a_i, operand_a_q} <= weight_pass1;
-        {operand_z_i, operand_z_q} <= value_s2;
-        carry_s3 <= value_s2;
-      end
+      operand_a_i <= next_a_i;
+      operand_a_q <= next_a_q;
+      operand_z_i <= next_z_i;
+      operand_a_sum <= 17'(next_a_i) + 17'(next_a_q);
+      operand_z_k2 <= stage_update[2] ? next_z_sum : next_z_difference;
+      operand_z_k3 <= stage_update[2] ? next_z_difference : next_z_sum;
+      carry_s3 <= weight_pass2 | ({32{value_pick[0]}} & value_s2);
     end
   end
 
   // COMPLEX MULTIPLIER
-  logic signed [24:0] low_ii;
-  logic signed [24:0] low_qq;
-  logic signed [24:0] low_iq;
-  logic signed [24:0] low_qi;
-  logic signed [23:0] high_ii;
-  logic signed [23:0] high_qq;
-  logic signed [23:0] high_iq;
-  logic signed [23:0] high_qi;
-  logic signed [32:0] full_ii;
-  logic signed [32:0] full_qq;
-  logic signed [32:0] full_iq;
-  logic signed [32:0] full_qi;
+  // Three products: k1 - k3 and k1 - k2 give w z in pass 1 and g conj(z) in pass 2.
+  logic signed [32:0] product_k1;
+  logic signed [32:0] product_k2;
+  logic signed [32:0] product_k3;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  assign full_ii = product_join(low_ii, high_ii);
-  assign full_qq = product_join(low_qq, high_qq);
-  assign full_iq = product_join(low_iq, high_iq);
-  assign full_qi = product_join(low_qi, high_qi);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      low_ii <= '0;
-      low_qq <= '0;
-      low_iq <= '0;
-      low_qi <= '0;
-      high_ii <= '0;
-      high_qq <= '0;
-      high_iq <= '0;
-      high_qi <= '0;
+      product_k1 <= '0;
+      product_k2 <= '0;
+      product_k3 <= '0;
       carry_s4 <= '0;
       product_re <= '0;
       product_im <= '0;
       carry_s5 <= '0;
     end else begin
-      low_ii <= product_low(operand_a_i, operand_z_i[7:0]);
-      low_qq <= product_low(operand_a_q, operand_z_q[7:0]);
-      low_iq <= product_low(operand_a_i, operand_z_q[7:0]);
-      low_qi <= product_low(operand_a_q, operand_z_i[7:0]);
-      high_ii <= product_high(operand_a_i, operand_z_i[15:8]);
-      high_qq <= product_high(operand_a_q, operand_z_q[15:8]);
-      high_iq <= product_high(operand_a_i, operand_z_q[15:8]);
-      high_qi <= product_high(operand_a_q, operand_z_i[15:8]);
+      product_k1 <= operand_a_sum * operand_z_i;
+      product_k2 <= operand_z_k2 * operand_a_i;
+      product_k3 <= operand_z_k3 * operand_a_q;
       carry_s4 <= carry_s3;
 
-      // w z for pass 1, g conj(z) for pass 2
-      if (stage_update[4]) begin
-        product_re <= full_ii + full_qq;
-        product_im <= full_qi - full_iq;
-      end else begin
-        product_re <= full_ii - full_qq;
-        product_im <= full_iq + full_qi;
-      end
+      product_re <= product_k1 - product_k3;
+      product_im <= product_k1 - product_k2;
       carry_s5 <= carry_s4;
     end
   end
@@ -421,24 +425,18 @@ module combiner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
-        queue_count[b] <= '0;
-        queue_data[b][0] <= '0;
-        queue_data[b][1] <= '0;
-        words_owed[b] <= '0;
+        queue_full[b] <= 1'b0;
+        queue_data[b] <= '0;
         write_word[b] <= '0;
       end
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (write_go[b])
-          queue_data[b][0] <= queue_data[b][1];
         if (update_push && stage_bank[6] == b[0]) begin
-          if (queue_count[b] == 2'd2 || (queue_count[b] == 2'd1 && !write_go[b]))
-            queue_data[b][1] <= {new_even[b], square_in};
-          else
-            queue_data[b][0] <= {new_even[b], square_in};
+          queue_data[b] <= {new_even[b], square_in};
+          queue_full[b] <= 1'b1;
+        end else if (write_go[b]) begin
+          queue_full[b] <= 1'b0;
         end
-        queue_count[b] <= queue_count[b] + 2'(update_push && stage_bank[6] == b[0]) - 2'(write_go[b]);
-        words_owed[b] <= words_owed[b] + 2'(update_issue && update_odd && update_bank == b[0]) - 2'(write_go[b]);
 
         if (state == BE_GAIN)
           write_word[b] <= '0;
@@ -449,82 +447,64 @@ module combiner (
   end
 
   // COMPLEX SQUARER
-  logic signed [24:0] square_low_i;
-  logic signed [24:0] square_low_q;
-  logic signed [23:0] square_high_i;
-  logic signed [23:0] square_high_q;
   logic [31:0] energy_sum;
-  logic signed [32:0] square_i;
-  logic signed [32:0] square_q;
-
-  assign square_i = product_join(square_low_i, square_high_i);
-  assign square_q = product_join(square_low_q, square_high_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_low_i <= '0;
-      square_low_q <= '0;
-      square_high_i <= '0;
-      square_high_q <= '0;
+    if (!rst_n)
       energy_sum <= '0;
-    end else begin
-      square_low_i <= product_low(square_in[31:16], square_in[23:16]);
-      square_high_i <= product_high(square_in[31:16], square_in[31:24]);
-      square_low_q <= product_low(square_in[15:0], square_in[7:0]);
-      square_high_q <= product_high(square_in[15:0], square_in[15:8]);
-      energy_sum <= 32'(square_i + square_q);
-    end
+    else
+      energy_sum <= square(square_in[31:16]) + square(square_in[15:0]);
   end
 
   // ENERGY ACCUMULATION
   logic [39:0] input_energy;
-  logic [38:0] energy_early;
-  logic [38:0] energy_late;
+  logic signed [39:0] energy_difference;  // E_late - E_early
+  logic [39:0] energy_term;
+
+  assign energy_term = stage_bank[7] ? 40'(energy_sum) : -40'(energy_sum);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_energy <= '0;
-      energy_early <= '0;
-      energy_late <= '0;
+      energy_difference <= '0;
     end else begin
-      if (stage_valid[8] && !stage_update[8])
-        input_energy <= (stage_first[8] ? 40'd0 : input_energy) + 40'(energy_sum);
+      if (stage_valid[7] && !stage_update[7])
+        input_energy <= (stage_first[7] ? 40'd0 : input_energy) + 40'(energy_sum);
 
-      if (state == BE_GAIN) begin
-        energy_early <= '0;
-        energy_late <= '0;
-      end else if (stage_valid[8] && stage_update[8] && !stage_bank[8]) begin
-        energy_early <= energy_early + 39'(energy_sum);
-      end else if (stage_valid[8] && stage_update[8] && stage_bank[8]) begin
-        energy_late <= energy_late + 39'(energy_sum);
-      end
+      if (state == BE_GAIN)
+        energy_difference <= '0;
+      else if (stage_valid[7] && stage_update[7])
+        energy_difference <= energy_difference + energy_term;
     end
   end
 
   // PASS 1 HANDOFF
   logic signed [15:0] handoff_y_i;
   logic signed [15:0] handoff_y_q;
-  logic [39:0] handoff_energy;
+  logic [39:0] divisor;                 // P from the end of pass 1, D from the load
   logic        handoff_valid;
-  logic        handoff_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handoff_y_i <= '0;
       handoff_y_q <= '0;
-      handoff_energy <= '0;
+      divisor <= '0;
       handoff_valid <= 1'b0;
     end else begin
       if (stage_valid[6] && !stage_update[6] && stage_last[6]) begin
         handoff_y_i <= sat16_from41(output_acc_i >>> 14);
         handoff_y_q <= sat16_from41(output_acc_q >>> 14);
       end
-      if (energy_done) begin
-        handoff_energy <= input_energy;
+      if (energy_done)
+        divisor <= input_energy;
+      else if (state == BE_LOAD)
+        divisor <= divisor + {8'd0, cfg_delta, 16'd0};
+
+      // The hand-off stays occupied until the divider has finished with the divisor.
+      if (energy_done)
         handoff_valid <= 1'b1;
-      end else if (handoff_take) begin
+      else if (state == BE_PRODUCT)
         handoff_valid <= 1'b0;
-      end
     end
   end
 
@@ -542,28 +522,22 @@ module combiner (
   logic signed [16:0] error_q;
   logic signed [16:0] reference_i;
   logic signed [16:0] reference_q;
-  logic [15:0] delta;
-  logic [39:0] divisor;
   logic [39:0] remainder;
   logic [40:0] remainder_doubled;
   logic [39:0] remainder_difference;
   logic        remainder_borrow;
   logic        remainder_fits;
-  logic        step_saturated;
-  logic        quotient_bit;
   logic [4:0]  divide_step;
   logic        step_bit;                // quotient bit of the previous step
   logic        step_bit_valid;
   logic signed [40:0] gain_acc_i;       // step times error, built from quotient bits
   logic signed [40:0] gain_acc_q;
 
-  assign delta = cfg_delta == 16'd0 ? 16'd1 : cfg_delta;
   assign reference_i = (update_train || !handoff_y_i[15]) ? 17'(cfg_dec_amp) : -17'(cfg_dec_amp);
   assign reference_q = (update_train || !handoff_y_q[15]) ? 17'(cfg_dec_amp) : -17'(cfg_dec_amp);
   assign remainder_doubled = {remainder, 1'b0};
   assign {remainder_borrow, remainder_difference} = {1'b0, remainder_doubled[39:0]} - {1'b0, divisor};
   assign remainder_fits = remainder_doubled[40] || !remainder_borrow;
-  assign quotient_bit = step_saturated || remainder_fits;
 
   // STEP TIMES ERROR
   // The product trails the divider by one cycle to keep the subtractor and the adders apart.
@@ -574,8 +548,8 @@ module combiner (
       gain_acc_i <= '0;
       gain_acc_q <= '0;
     end else begin
-      step_bit <= quotient_bit;
-      step_bit_valid <= state == BE_DIVIDE && divide_step != 5'd24;
+      step_bit <= remainder_fits;
+      step_bit_valid <= state == BE_DIVIDE;
       if (state == BE_LOAD) begin
         gain_acc_i <= '0;
         gain_acc_q <= '0;
@@ -587,36 +561,30 @@ module combiner (
   end
 
   // DOPPLER LOOP
-  logic signed [23:0] loop_error;
   logic signed [23:0] loop_shifted;
   logic signed [16:0] loop_step;        // shifted error clamped to 17 bits
   logic signed [17:0] loop_sum;
   logic signed [15:0] integ;
   logic signed [15:0] loop_sat;
-  logic signed [39:0] energy_difference;
-
-  assign energy_difference = 40'(energy_late) - 40'(energy_early);
-  assign loop_shifted = loop_error >>> (state == BE_INTEGRATE ? cfg_kp : cfg_ki);
+  // The difference stays put from the end of the drain until the next gain step.
+  assign loop_shifted = $signed(energy_difference[39:16]) >>> (state == BE_INTEGRATE ? cfg_kp : cfg_ki);
   assign loop_sum = 18'(integ) + 18'(loop_step);
-  assign loop_sat = loop_sum > 18'sd32767 ? 16'sh7fff : loop_sum < -18'sd32768 ? 16'sh8000 : loop_sum[15:0];
+  assign loop_sat = loop_sum[17:15] == {3{loop_sum[17]}} ? loop_sum[15:0] : loop_sum[17] ? 16'sh8000 : 16'sh7fff;
 
   // Clamping the step to 17 bits leaves sat(integ + step, 16) unchanged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       loop_step <= '0;
-    else if (loop_shifted > 24'sd65535)
-      loop_step <= 17'sd65535;
-    else if (loop_shifted < -24'sd65536)
-      loop_step <= -17'sd65536;
-    else
+    else if (loop_shifted[23:16] == {8{loop_shifted[23]}})
       loop_step <= loop_shifted[16:0];
+    else
+      loop_step <= loop_shifted[23] ? -17'sd65536 : 17'sd65535;
   end
 
   // BACK-END SEQUENCE
   logic update_busy;
 
-  assign update_busy = |(stage_valid & stage_update) || words_owed[0] != 2'd0 || words_owed[1] != 2'd0;
-  assign handoff_take = state == BE_IDLE && job_pending && !head_skip && handoff_valid;
+  assign update_busy = |(stage_valid & stage_update) || queue_full != 2'b00;
   assign job_pop = state == BE_IDLE && job_pending && (head_skip || handoff_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -633,11 +601,8 @@ module combiner (
       out_y_q <= '0;
       error_i <= '0;
       error_q <= '0;
-      divisor <= '0;
       remainder <= '0;
-      step_saturated <= 1'b0;
       divide_step <= '0;
-      loop_error <= '0;
     end else begin
       case (state)
         BE_IDLE: begin
@@ -660,21 +625,14 @@ module combiner (
           out_y_q <= handoff_y_q;
           error_i <= reference_i - 17'(handoff_y_i);
           error_q <= reference_q - 17'(handoff_y_q);
-          divisor <= handoff_energy + {8'd0, delta, 16'd0};
-          remainder <= {9'd0, cfg_mu, 15'd0};
-          step_saturated <= 1'b0;
-          divide_step <= 5'd24;
+          remainder <= 40'(cfg_mu);
+          divide_step <= 5'd23;
           state <= BE_DIVIDE;
         end
 
-        // The first step only tests MU * 2^16 >= D, which means a step of 2^24 or more.
+        // MU is below 2^16 and D is at least 2^16, so the step never reaches its 2^24 - 1 limit.
         BE_DIVIDE: begin
-          if (divide_step == 5'd24) begin
-            step_saturated <= remainder_fits;
-            remainder <= remainder_doubled[39:0];
-          end else begin
-            remainder <= remainder_fits ? remainder_difference : remainder_doubled[39:0];
-          end
+          remainder <= remainder_fits ? remainder_difference : remainder_doubled[39:0];
           divide_step <= divide_step - 5'd1;
           if (divide_step == 5'd0)
             state <= BE_PRODUCT;
@@ -700,10 +658,8 @@ module combiner (
         end
 
         BE_DRAIN: begin
-          if (!update_busy) begin
-            loop_error <= 24'(energy_difference >>> 16);
+          if (!update_busy)
             state <= BE_SHIFT;
-          end
         end
 
         BE_SHIFT: begin
@@ -749,29 +705,24 @@ module combiner (
 
   assign decide = state == BE_DECIDE;
 
+  // The job registers hold until the next job is taken, which is after the cycle of dec_valid.
+  assign dec_user = update_user;
+  assign dec_skip = update_skip;
+  assign dec_train = update_train;
+  assign dec_bits = {out_y_i[15], out_y_q[15]};
+  assign dec_yi = out_y_i;
+  assign dec_yq = out_y_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-      dec_user <= '0;
-      dec_skip <= 1'b0;
-      dec_train <= 1'b0;
-      dec_bits <= '0;
       dec_seq <= '0;
-      dec_yi <= '0;
-      dec_yq <= '0;
       loop_count <= '0;
       loop_max <= '0;
     end else begin
       dec_valid <= decide;
-      if (decide) begin
-        dec_user <= update_user;
-        dec_skip <= update_skip;
-        dec_train <= update_train;
-        dec_bits <= {out_y_i[15], out_y_q[15]};
+      if (decide)
         dec_seq <= symbol_count[update_user];
-        dec_yi <= out_y_i;
-        dec_yq <= out_y_q;
-      end
 
       // counts from the last value to the cycle in which dec_valid is high
       if (pass1_last)
@@ -783,6 +734,15 @@ module combiner (
         loop_max <= '0;
       else if (decide && !update_skip && loop_count > loop_max)
         loop_max <= loop_count;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      handoff_free: assert (!(energy_done && handoff_valid));
+      queue_free: assert (!(update_push && queue_full[stage_bank[6]] && !write_go[stage_bank[6]]));
     end
   end
 

@@ -73,6 +73,7 @@ module host_link (
   logic [47:0] resp_word;
   logic        tx_overflow;
   logic        core_active;
+  logic        irq_level;
   logic        tx_phase_0;
   logic        tx_phase_1;
 
@@ -209,7 +210,7 @@ module host_link (
     .tx_overflow_event (tx_overflow),
     .resp_valid        (resp_valid),
     .resp_word         (resp_word),
-    .irq               (irq)
+    .irq_level         (irq_level)
   );
 
   // TX CLOCK DIVIDER
@@ -227,6 +228,14 @@ module host_link (
     .in  (tx_phase_1),
     .out (host_tx_clk)
   );
+
+  // INTERRUPT PORT REGISTER
+  always_ff @(posedge host_tx_clk or negedge rst_n) begin
+    if (!rst_n)
+      irq <= 1'b0;
+    else
+      irq <= irq_level;
+  end
 
   // OUTPUT
   // The serializer sets up each nibble in the core cycle after a rising host_tx_clk edge, three cycles ahead of the edge that launches it.

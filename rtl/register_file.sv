@@ -40,7 +40,7 @@ module register_file (
   input  logic         tx_overflow_event,
   output logic         resp_valid,
   output logic [47:0]  resp_word,
-  output logic         irq
+  output logic         irq_level
 );
 
   localparam logic [31:0] CHIP_ID = 32'hDC0A_0001;
@@ -173,10 +173,10 @@ module register_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
-      irq <= 1'b0;
+      irq_level <= 1'b0;
     end else begin
       status <= (status & ~status_clear) | status_set;
-      irq <= |(status & irq_en);
+      irq_level <= |(status & irq_en);
     end
   end
 
