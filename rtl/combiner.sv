@@ -92,8 +92,8 @@ module combiner (
       return value[25] ? 16'sh8000 : 16'sh7fff;
   endfunction
 
-  // Folded square: the sign is taken as a ones' complement plus 2y + 1, and each cross
-  // term y[i] y[k] appears once at twice its weight.
+  // Folded square. A negative value is its ones' complement y plus one, so its square is
+  // y^2 + 2y + 1, and each cross term y[n] y[k] of y^2 is added once at twice its weight.
   function automatic logic [31:0] square(input logic signed [15:0] value);
     logic [14:0] folded;
     logic [31:0] sum;
@@ -215,9 +215,8 @@ module combiner (
   assign update_read = update_issue && !update_odd;
   assign weight_read = dv_valid && !dv_index[0];
 
-  // Pass 1 reads a word for its even value only, so neither pass reads a bank in more than two
-  // cycles in a row, and one queued word a bank is written before the next one arrives.
-
+  // Pass 1 reads a word for its even value only, so no bank is read in more than two cycles
+  // in a row, and a bank's queued word is written before the next one arrives.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_use[b] = (weight_read && dv_index[7] == b[0]) || (update_read && update_bank == b[0]);
@@ -284,10 +283,10 @@ module combiner (
   // OPERANDS
   logic [31:0] value_s1;
   logic [31:0] value_s2;
-  logic [2:0]  pass1_pick;               // pass 1 value: even in bank 0, even in bank 1, odd
+  logic [2:0]  pass1_pick;              // pass 1 value: even in bank 0, even in bank 1, odd
   logic [31:0] pass1_odd;               // odd half of the word read for an even pass 1 value
-  logic [3:0]  pass2_pick;               // pass 2 tap, one-hot bank and half of the word
-  logic [2:0]  value_pick;               // pass 1 value, slot on desp0, slot on desp1
+  logic [3:0]  pass2_pick;              // pass 2 tap, one-hot bank and half of the word
+  logic [2:0]  value_pick;              // pass 1 value, slot on desp0, slot on desp1
   logic [31:0] weight_pass1;
   logic [31:0] weight_pass2;
   logic [31:0] old_odd [2];             // odd tap of the word read for pass 2
@@ -362,7 +361,9 @@ module combiner (
   end
 
   // COMPLEX MULTIPLIER
-  // Three products: k1 - k3 and k1 - k2 give w z in pass 1 and g conj(z) in pass 2.
+  // Three products instead of four. With k1 = (a_i + a_q) z_i, k2 = a_i (z_i - z_q) and
+  // k3 = a_q (z_i + z_q), k1 - k3 and k1 - k2 are the parts of a z, and swapping the sums
+  // of k2 and k3 gives a conj(z) for pass 2.
   logic signed [32:0] product_k1;
   logic signed [32:0] product_k2;
   logic signed [32:0] product_k3;
@@ -421,7 +422,7 @@ module combiner (
     end
   end
 
-  // WRITE-BACK QUEUES
+  // WRITE-BACK REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin

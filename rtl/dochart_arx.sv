@@ -288,10 +288,10 @@ module dochart_arx (
     .p2c (core_ref_clk)
   );
   (* keep *) sg13g2_IOPadAnalog u_pad_vssa (
-    .padres (vssa)
+    .pad (vssa)
   );
   (* keep *) sg13g2_IOPadAnalog u_pad_vdda (
-    .padres (vdda)
+    .pad (vdda)
   );
 
   // PLL

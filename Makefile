@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+FLOW := build/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+
+# Yosys's ABC hangs with a long TMPDIR.
+export TMPDIR := /tmp
+
+# DESIGN FILES
+DESIGN_JSON := $(wildcard design.json)
+ifneq ($(DESIGN_JSON),)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_SDC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))')
+else
+RTL := $(wildcard rtl/*.sv)
+endif
+
+# The flow times the functional mode.
+SDC ?= $(or $(DESIGN_SDC),sdc/func.sdc)
+export SDC
+
+VIEWS := views/arx_pll.v views/arx_pll.lef views/arx_pll_slow.lib views/arx_pll_fast.lib
+
+# STAGE INPUTS
+SYNTH_INPUTS := flow/settings.tcl flow/synth.tcl $(RTL) $(DESIGN_JSON) $(VIEWS)
+FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(FLOW)/1_synth.v $(VIEWS)
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/2_floorplan.odb
+PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(FLOW)/3_pdn.odb $(SDC) $(VIEWS)
+PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
+
+.PHONY: flow synth floorplan pdn place picture check-floorplan check-floorplan-fault clean-flow FORCE
+
+flow: place picture
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+pdn: $(FLOW)/3_pdn.odb
+place: $(FLOW)/4_place.odb
+picture: $(FLOW)/4_place.png
+
+# A stage runs again when the content of its inputs changes: each stamp holds their hash
+# and is rewritten only when that hash differs.
+$(FLOW)/%.stamp: FORCE
+	@mkdir -p $(FLOW)
+	@sha256sum $(filter-out FORCE,$(STAMP_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/1_synth.stamp: STAMP_INPUTS = $(SYNTH_INPUTS)
+$(FLOW)/2_floorplan.stamp: STAMP_INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW)/3_pdn.stamp: STAMP_INPUTS = $(PDN_INPUTS)
+$(FLOW)/4_place.stamp: STAMP_INPUTS = $(PLACE_INPUTS)
+$(FLOW)/picture.stamp: STAMP_INPUTS = $(PICTURE_INPUTS)
+
+$(FLOW)/1_synth.stamp: $(SYNTH_INPUTS)
+$(FLOW)/2_floorplan.stamp: $(FLOORPLAN_INPUTS)
+$(FLOW)/3_pdn.stamp: $(PDN_INPUTS)
+$(FLOW)/4_place.stamp: $(PLACE_INPUTS)
+$(FLOW)/picture.stamp: $(PICTURE_INPUTS)
+
+# STAGES
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
+	$(YOSYS) -c flow/synth.tcl > $(FLOW)/1_synth.log 2>&1 || { tail -20 $(FLOW)/1_synth.log; exit 1; }
+	cat $(FLOW)/1_synth_units.txt
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW)/2_floorplan.log
+
+$(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.stamp
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW)/3_pdn.log
+
+$(FLOW)/4_place.odb: $(FLOW)/4_place.stamp
+	$(OPENROAD) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -40 $(FLOW)/4_place.log; exit 1; }
+	grep -E "^(tns|wns|worst slack|Design area|Standard-cell density)" $(FLOW)/4_place.log
+
+$(FLOW)/4_place.png: $(FLOW)/picture.stamp
+	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(FLOW)/2_floorplan.odb $(FLOW)/4_place.odb
+	FLOORPLAN_DB=$(FLOW)/2_floorplan.odb PLACED_DB=$(FLOW)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a placed database with one SRAM turned R90.
+check-floorplan-fault: $(FLOW)/2_floorplan.odb $(FLOW)/4_place.odb
+	mkdir -p $(FLOW)/faults
+	$(OPENROAD) tests/faults/rotated_macro.tcl
+	if FLOORPLAN_DB=$(FLOW)/2_floorplan.odb PLACED_DB=$(FLOW)/faults/rotated_macro.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/faults/rotated_macro.log 2>&1; then \
+	  cat $(FLOW)/faults/rotated_macro.log; echo "the floorplan check accepted a rotated SRAM"; exit 1; \
+	fi
+	grep -E "^FAIL .*orientation" $(FLOW)/faults/rotated_macro.log
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# CHECKS
+.PHONY: ci model-test signoff-function signoff-early
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+signoff-function:
+	signoff run signoff/dochart_arx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function -j 8
+
+signoff-early: $(FLOW)/4_place.odb
+	signoff run signoff/dochart_arx.toml --early $(FLOW)/4_place.odb --out build/signoff_early -j 8
+
+CI_STEPS := model-test signoff-function flow check-floorplan check-floorplan-fault signoff-early
+
+# Every step runs, and the summary line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
