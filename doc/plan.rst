@@ -202,6 +202,51 @@ Sixty-eight pads, 17 a side, listed from the corner where the side starts (north
 
 Each converter group's clock pad sits between its data pads, next to its CNV pad, and drives four converters (at most 10 pF).
 
+Floorplan
+---------
+
+The outline comes from the 52% starting utilization: standard-cell area of the synthesized netlist plus the twelve SRAMs (1.802 mm2) and the PLL (0.032 mm2), over the core area. The first synthesis gave about 0.92 mm2 of cells, so the core is about 2,307 x 2,310 um, and with the pad ring (180 um pad cells, bond pads and the space for a seal ring) the die is about 3,018 x 3,020 um. The flow computes and prints these figures at every run (``flow/floorplan.tcl``); the table in the runs folder names the run that gave them.
+
+SRAMs are horizontal strips with all pins on the bottom edge in Metal2, and they block Metal1 to Metal4. They are placed R0 (pins down) or MX (pins up), never rotated. Vertical routing cannot cross an SRAM row, so every row keeps at least 40 um between its two macros, and the west and east strips carry the rest. From the top of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+   * - north strip
+     - clock and reset unit, test control; PLL in the north-east corner, R0, pins facing south
+   * - row 1
+     - ``hist0``, ``hist1``, R0
+   * - channel A
+     - despreader lanes and bank registers for elements 0 to 7
+   * - row 2, row 3
+     - ``hist2``, ``hist3`` MX, then ``hist4``, ``hist5`` R0, back to back
+   * - channel B
+     - despreader lanes and bank registers for elements 8 to 15
+   * - row 4
+     - ``hist6``, ``hist7``, MX
+   * - row 5
+     - ``desp0``, ``wgt0``, R0
+   * - combiner channel
+     - combiner datapath
+   * - row 6
+     - ``desp1``, ``wgt1``, MX
+   * - south strip
+     - capture for converter groups 2 and 3
+
+The west strip holds capture for groups 0 and 1 and the resampler, and the east strip, below the PLL ring, holds the host link. Every history bank faces a despreader channel, and the despread and weight banks face the combiner channel. The north strip is 280 um deep, so that a 40 um lane runs under the PLL ring for the PLL's own nets. The PLL has a 40 um ring with a hard placement blockage and routing blockages on Metal1 to Metal5, except a corridor on its south side for its own nets.
+
+Power
+-----
+
+The core grid is on Metal1 (followpins), Metal5 (stripes over the SRAMs, crossing their Metal4 supply pins) and TopMetal1 and TopMetal2, with a core ring on the two top metals fed by the VDD and VSS pads. The grid is cut out over the PLL and its ring. VDDA and VSSA run from the analog pads' pad pins to the PLL as dedicated straps on the top metals and never touch VDD or VSS; the power stage fails if they do.
+
+Size
+----
+
+The first synthesis counted about 55,000 cells at four lanes, against a planned 32,000 and the specification's ceiling of 64,000. In this flow a 16 x 16 product is about 1,750 cells with Booth encoding (2,800 without), not the 1,180 that the plan assumed, and the library has no flip-flop with an enable, so every held register costs a multiplexer where no clock gate is inferred. The despreader's delay table alone is 1,152 flip-flops. More lanes only add cells, so ``DESPREAD_LANES`` stays at 4, the setting nearest to 32,000. The counts per unit are in the runs folder.
+
 Budgets
 -------
 
@@ -234,3 +279,27 @@ Verification
 ------------
 
 The reference model (``model/``) implements the interface note at transaction level and bit for bit. Its generator builds the scenarios (channels, codes, configuration) and writes the testbench's stimulus and expected decision packets into ``tests/cases``. The self-checking testbench drives only the chip's pins and the PLL's reference, and compares every decision packet with the model's. Runs that reset or disturb the chip check the reset rules of the interface note at the pins.
+
+Timing exceptions
+-----------------
+
+Every exception has its reason in a comment beside it in ``sdc/``. Those inside one clock, which the timer cannot prove, are backed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - backed by
+   * - multicycle 4 (setup) and 3 (hold) from ``adc_sdo*`` to ``clk_core``
+     - func, bypass
+     - an assertion in ``adc_capture`` that the sampling enable fires only four core cycles after the SCLK edge that launched the bit, run in every bench run
+   * - multicycle 2 to ``pll_lock``
+     - bypass
+     - ``EN`` is held low in test mode, so ``pll_lock`` is constant; the bypass bench run checks that it stays low
+   * - hold false path through ``u_pll/LOCK``
+     - func
+     - ``LOCK`` is asynchronous by the PLL's data sheet and reaches only synchronizers, which the crossing check verifies
+   * - maximum delay of one core period with no hold check on ``rst_n``, the queue pointers, the queue words and the core-active flag
+     - func, bypass, shift
+     - the crossing check verifies each synchronizer and the qualified queue words

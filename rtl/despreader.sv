@@ -269,16 +269,10 @@ module despreader #(
   logic [2:0]  cand_user;
   logic [2:0]  eval_user;
 
-  // One row multiplexer serves the write check, the job latch and the scan.
-  always_comb begin
-    if (dly_wr)
-      row_user = dly_user;
-    else if (take_job)
-      row_user = cand_user;
-    else
-      row_user = eval_user;
-  end
-
+  // One row multiplexer serves the write check and the job latch, which never fall in one
+  // cycle. Its select stays off the admission decision, which would otherwise reach the
+  // write enables of the whole table.
+  assign row_user = dly_wr ? dly_user : cand_user;
   assign row_delay = delay_table[row_user];
 
   assign dly_rd_value = delay_table[dly_rd_user][dly_rd_finger];
@@ -345,6 +339,7 @@ module despreader #(
   logic [INDEX_BITS-1:0] key_order;
   logic                  eval_restart;
   logic                  eval_wins;
+  logic [15:0][8:0]      eval_row;
   logic                  round_end;
   logic                  best_valid;
   logic [2:0]            best_user;
@@ -361,7 +356,8 @@ module despreader #(
   // to form its keys and one to rank it. A round over the eight users sees a
   // single write index, so users that become ready with the same sample are
   // ranked by number.
-  assign scan_delay = row_delay[eval_step[3:0]];
+  assign eval_row = delay_table[eval_user];
+  assign scan_delay = eval_row[eval_step[3:0]];
   assign eval_restart = set_complete | dly_wr | admit | enable_start != 8'd0;
   assign ready_gap = write_index - eval_key - INDEX_BITS'(READY_LAG);
   assign key_order = eval_key - best_key;
@@ -397,12 +393,15 @@ module despreader #(
       if (eval_step == 5'd0) begin
         eval_min <= scan_delay;
         eval_max <= scan_delay;
-        eval_start <= symbol_base[eval_user] + INDEX_BITS'(user_phase[6 * eval_user +: 6]);
+        eval_start <= symbol_base[eval_user];
         eval_phase <= user_phase[6 * eval_user +: 6];
       end else if (eval_step < 5'(EVAL_KEY_STEP)) begin
         eval_min <= (scan_delay < eval_min) ? scan_delay : eval_min;
         eval_max <= (scan_delay > eval_max) ? scan_delay : eval_max;
       end
+
+      if (eval_step == 5'd1)
+        eval_start <= eval_start + INDEX_BITS'(eval_phase);
 
       if (eval_step == 5'(EVAL_KEY_STEP)) begin
         eval_key <= eval_start + INDEX_BITS'(eval_max);
@@ -437,6 +436,7 @@ module despreader #(
   logic [15:0][8:0]      job_delay;
   logic [30:0]           job_code;
   logic [8:0]            job_start;
+  logic [8:0]            job_start_next;
   logic [1:0]            job_slot_next;
   logic [1:0]            slot_count;
   logic                  read_valid;
@@ -452,6 +452,7 @@ module despreader #(
   assign take_job = cand_ok && may_start;
   assign admit = cand_ok && (may_start || cand_skip);
   assign start_job = take_job && !cand_skip;
+  assign job_start_next = admit_base[8:0] + 9'(cand_phase);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -481,7 +482,7 @@ module despreader #(
       if (start_job) begin
         job_delay <= row_delay;
         job_code <= user_code[31 * cand_user +: 31];
-        job_start <= admit_base[8:0] + 9'(cand_phase);
+        job_start <= job_start_next;
         job_slot_next <= slot_count;
         slot_count <= slot_count + 1'b1;
       end
@@ -520,7 +521,8 @@ module despreader #(
   logic [4:0]            next_chip;
   logic [1:0]            next_slot;
   logic [8:0]            next_addr;
-  logic [8:0]            finger_addr;
+  logic [3:0]            lead_finger;        // finger of the next group start
+  logic [8:0]            finger_addr;        // its first address, formed a cycle ahead
 
   assign read_final = read_valid && read_finger == 4'(LAST_FINGER) && read_group == GROUP_BITS'(GROUPS - 1) && read_chip == 5'(LAST_CHIP);
   assign read_penultimate = read_valid && read_finger == 4'(LAST_FINGER) && read_group == GROUP_BITS'(GROUPS - 1) && read_chip == 5'(LAST_CHIP - 1);
@@ -551,8 +553,19 @@ module despreader #(
     end
   end
 
-  assign finger_addr = job_start + job_delay[next_finger];
+  // A job begins in the cycle after it is latched, and no group ends in the cycle after a
+  // latch or another group end, so the address registered a cycle ahead is always current.
+  assign lead_finger = (read_group == GROUP_BITS'(GROUPS - 1)) ? read_finger + 1'b1 : read_finger;
   assign next_addr = (next_chip == 5'd0) ? finger_addr : read_addr + 9'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      finger_addr <= '0;
+    else if (start_job)
+      finger_addr <= job_start_next + row_delay[0];
+    else
+      finger_addr <= job_start + job_delay[lead_finger];
+  end
 
   always_comb begin
     next_read_pairs = '0;
@@ -654,11 +667,12 @@ module despreader #(
     end
   end
 
-  // Chip c counts +1 where code bit c is 0.
+  // Chip c counts +1 where code bit c is 0. A subtracted sample enters as its complement
+  // plus a carry, so each lane is one adder.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      total_i[lane] = (sum_first ? 21'sd0 : acc_i[lane]) + (sum_sign ? -21'(signed'(lane_i[lane])) : 21'(signed'(lane_i[lane])));
-      total_q[lane] = (sum_first ? 21'sd0 : acc_q[lane]) + (sum_sign ? -21'(signed'(lane_q[lane])) : 21'(signed'(lane_q[lane])));
+      total_i[lane] = (sum_first ? 21'sd0 : acc_i[lane]) + (21'(signed'(lane_i[lane])) ^ {21{sum_sign}}) + 21'(sum_sign);
+      total_q[lane] = (sum_first ? 21'sd0 : acc_q[lane]) + (21'(signed'(lane_q[lane])) ^ {21{sum_sign}}) + 21'(sum_sign);
     end
   end
 
@@ -760,6 +774,7 @@ module despreader #(
       staged_set_kept: assert (!hist_valid || (!pair_pending[hist_element[3:2]] && !(set_start && stage_busy)));
       bank_read_or_write: assert ((bank_read & bank_write) == 8'd0);
       holding_drained: assert (!(sum_valid && sum_last && drain_active));
+      job_begins_next: assert (!job_loaded || job_begin);
     end
   end
 
