@@ -48,6 +48,7 @@
       "+test=spread",
       "+test=delays",
       "+test=reset_core",
+      "+test=skips",
       "+test=reset_link",
       "+test=reset_lock",
       "+test=acquisition",

@@ -15,6 +15,8 @@ PATH_DECAY = 30.0              # resampled samples, amplitude of later paths
 ELEMENT_DELAY = 2.0            # input samples between neighbours at half a wavelength, end-fire
 RUN_ROTATE = 0b101
 STOP_ROTATE = 0b100
+RUN_LOOP_ROTATE = 0b111
+STOP_LOOP_ROTATE = 0b110
 
 # Every run is checked under all of these; the expected packets must not change.
 TIMING_RANGES = dict(history=(40, 300), second_set=(20, 60), scan=(0, 300), job_gap=(0, 10),
@@ -219,6 +221,8 @@ def run_session(adc, packets, end_frame, reset_frame=None, after_reset=False):
                                    f'({len(reference)} against {len(other)})')
         if core.skips != nominal.skips or core.regs.status != nominal.regs.status:
             raise TimingDependence(f'SKIPS or STATUS differ under {timing}')
+        if np.sign(core.dop) != np.sign(nominal.dop):
+            raise TimingDependence(f'the rate word ends on the other side of zero under {timing}')
     return nominal, reference
 
 
@@ -304,6 +308,7 @@ class Run:
     amplitude: float = 3000.0
     noise: float = 1500.0
     seed: int = 1
+    loop_frame: int = None         # CTRL.loop_en set once every decision's samples are written
     notes: list = field(default_factory=list)
 
 
@@ -354,6 +359,8 @@ def build(run):
         core, decisions = run_session(adc, body, run.end_frame, reset, after_reset=number > 0)
         if reset is not None:
             check_reset_margin(core, reset)
+        if run.loop_frame is not None:
+            check_loop_margin(core, run.loop_frame)
         expect += decisions
         config += packets
         history = float_history(adc, core.positions, core.regs.rotate_en)
@@ -370,7 +377,8 @@ def build(run):
                             float_errors=float_errors, evm=evm, float_evm=float_evm, uncompensated=uncompensated,
                             skips=core.skips, status=core.regs.status, rejected=core.rejected_writes,
                             wait=max(waits, default=0), age=max(ages, default=0),
-                            admission_age=max(admission_ages, default=0), jobs=core.finished_jobs, core=core))
+                            admission_age=max(admission_ages, default=0), jobs=core.finished_jobs, core=core,
+                            dop=core.dop, integ=core.integ))
     return adc, clipped, config, expect, figures
 
 
@@ -382,6 +390,17 @@ def check_reset_margin(core, reset):
             raise TimingDependence(f'a decision at cycle {made} is too close to the core reset at {time}')
     if core.despreader_busy or any(not state.admit_ok for state in core.users):
         raise TimingDependence('a job is unfinished at the core reset')
+
+
+def check_loop_margin(core, frame):
+    """Every sample that a decision uses is written before the loop can move the rate word,
+    and the loop lowers the rate word."""
+    earliest = arx.write_index_after_frame(frame - 4)
+    for job in core.finished_jobs:
+        if job.b + max(job.delays) + 60 >= earliest:
+            raise TimingDependence(f'user {job.user} symbol {job.symbol} uses samples written after the loop starts')
+    if core.dop >= 0:
+        raise ValueError(f'the loop leaves the rate word at {core.dop}, not below its written value 0')
 
 
 def snr_figures(run):
@@ -436,6 +455,9 @@ def describe(run, adc, clipped, config, expect, figures):
         skipped = [f'user {job.user} symbol {job.symbol} ({job.age_at_admission} samples old)'
                    for job in figure['jobs'] if job.skip]
         lines.append(f'{session}skipped: ' + (', '.join(skipped) if skipped else 'none') + '.')
+        if run.loop_frame is not None:
+            lines.append(f'{session}rate word after the loop: {figure["dop"]} (integrator {figure["integ"]}); '
+                         'the bench checks only that DOPPLER ends below its written value.')
         for time, user, finger, value in figure['rejected']:
             lines.append(f'{session}rejected: DELAY[{user}][{finger}] = {value} at cycle {time}.')
     lines.append('')
@@ -595,9 +617,41 @@ def reset_core():
                       f'CTRL.run is cleared at frame {stop} of the second session.'])
 
 
+def skips():
+    rng = np.random.default_rng(71)
+    modem = random_modem(rng, 0, 58)
+    modem.train = 5
+    loop_gain = 2 << 8 | 1
+    enable = 30
+    release = 2896
+    last_ready = 4 * (58 + 60 + 61) + 15 + 248 * 11
+    loop = last_ready + 4
+    frames = last_ready + 12
+    stop = frames + 24
+    packets = [write(0, arx.DOPPLER, 0), write(0, arx.LOOP_GAIN, loop_gain)] + setup_packets([modem], SETTINGS)
+    packets += enable_packets([modem], enable) + [write(enable, arx.CTRL, STOP_ROTATE)]
+    packets += [write(release, arx.CTRL, RUN_ROTATE), write(loop, arx.CTRL, RUN_LOOP_ROTATE),
+                write(stop, arx.CTRL, STOP_LOOP_ROTATE)]
+    return Run('skips', 'One user whose symbols age past the skip limit while CTRL.run is held at 0.',
+               [modem], SETTINGS, [packets], frames, stop + 300, seed=72, loop_frame=loop,
+               notes=[f'The user has phase 58 and finger delays from 0 to 60. It is enabled at frame {enable} with '
+                      'CTRL.run at 0, so its first symbol becomes ready and waits. '
+                      f'CTRL.run is set at frame {release}. Symbols 0 to 2 are then more than {arx.SKIP_AGE} '
+                      'samples behind the write index and are skipped, each admitted after the skip packet of the '
+                      'one before. They count towards the five training symbols, so symbols 3 and 4 train. '
+                      'Symbol 3 is despread although its oldest sample is only about 30 samples inside the skip '
+                      'limit, less than the phase, and the despreader then catches up.',
+                      f'CTRL.loop_en is set at frame {loop}, after the last sample that a decision uses has been '
+                      'written, so the loop moves the rate word only where no decision sees it. LOOP_GAIN is '
+                      f'0x{loop_gain:04X} (kp 1, ki 2). The loop runs on the last symbol, whose path energy sits '
+                      'mostly on fingers 0 to 7, so E_early exceeds E_late and DOPPLER falls below its written '
+                      f'value 0. CTRL.run is cleared at frame {stop} with CTRL.loop_en left at 1, so DOPPLER then '
+                      'reads the rate word of the last update.'])
+
+
 def main(names):
     builders = {'workload': workload, 'doppler': doppler, 'bypass': bypass, 'spread': spread,
-                'delays': delays, 'reset_core': reset_core}
+                'delays': delays, 'reset_core': reset_core, 'skips': skips}
     for name in names or builders:
         emit(builders[name]())
 

@@ -13,6 +13,7 @@ module dochart_arx_tb;
   localparam logic [7:0] STATUS = 8'h02;
   localparam logic [7:0] IRQ_EN = 8'h03;
   localparam logic [7:0] MU = 8'h04;
+  localparam logic [7:0] DOPPLER = 8'h08;
   localparam logic [7:0] RX_DROPS = 8'h09;
   localparam logic [7:0] SKIPS = 8'h0A;
   localparam logic [7:0] BUSY_CYCLES = 8'h0B;
@@ -85,6 +86,7 @@ module dochart_arx_tb;
 
   // RESULT
   int errors = 0;
+  int loop_direction = 0;      // sign of the DOPPLER move that a run with the loop on must show
   realtime deadline = 1.0e6;
 
   function automatic void fail(string message);
@@ -158,6 +160,18 @@ module dochart_arx_tb;
   always @(posedge host_tx_valid)
     if (tx_quiet_required)
       fail("host_tx_valid rose while the core is in reset");
+
+  // In bypass the core clock is ref_clk itself, so the forwarded clocks and
+  // adc_cnv change right after its rising edge, never half a period later.
+  realtime ref_rise = 0;
+
+  always @(posedge ref_clk)
+    ref_rise = $realtime;
+
+  always @(adc_sclk[0] or adc_cnv[0] or host_tx_clk)
+    if (powered && test_mode && rst_n && $realtime - ref_rise > core_period / 4)
+      fail($sformatf("core clock pins changed %.3f ns after the rising ref_clk edge in bypass",
+                     $realtime - ref_rise));
 
   function automatic void check_quiet(string when, bit with_lock);
     if (irq !== 1'b0)
@@ -525,6 +539,21 @@ module dochart_arx_tb;
       fail($sformatf("LOOP_MAX upper bits read 0x%04h", loop[31:16]));
   endtask
 
+  // The loop moves the rate word away from the value last written to DOPPLER
+  task automatic check_loop_moved();
+    logic [31:0] data;
+    int moved;
+    read_register(DOPPLER, data);
+    moved = int'($signed(data[15:0])) - int'($signed(u_shadow.value[DOPPLER][15:0]));
+    if (data[31:16] != 0)
+      fail($sformatf("DOPPLER upper bits read 0x%04h", data[31:16]));
+    if (loop_direction == 0)
+      fail("the loop ran in a case that gives no direction for DOPPLER");
+    else if (moved == 0 || (moved > 0) != (loop_direction > 0))
+      fail($sformatf("DOPPLER reads %0d after the loop ran, written %0d, expected %s", $signed(data[15:0]),
+                     $signed(u_shadow.value[DOPPLER][15:0]), loop_direction > 0 ? "above" : "below"));
+  endtask
+
   task automatic end_checks(bit all_delays, bit figures);
     logic [31:0] status;
     int delays_read;
@@ -546,6 +575,9 @@ module dochart_arx_tb;
         delays_read++;
       end
     expect_read(8'hFF, u_shadow.value[8'hFF], "DELAY[7][15]");
+
+    if (u_shadow.loop_used)
+      check_loop_moved();
 
     skips = u_monitor.skipped > 65535 ? 65535 : u_monitor.skipped;
     expect_read(SKIPS, 32'(skips), "SKIPS");
@@ -645,8 +677,10 @@ module dochart_arx_tb;
       check_interrupt();
   endtask
 
-  // Link reset in mid-traffic: the core goes on, RX_DROPS restarts, and a
-  // packet that starts in the first cycle after the link reset is dropped.
+  // Link resets in mid-traffic: the core goes on, RX_DROPS restarts, and a
+  // packet that starts in the first cycle after a link reset is dropped. The
+  // first link reset is long, so the framer leaves its reset while valid is
+  // still high, and the second follows after a single low cycle.
   task automatic run_reset_link();
     load_case("bypass");
     set_deadline(1);
@@ -656,7 +690,8 @@ module dochart_arx_tb;
     wait_mid_traffic(2);
 
     u_host.acquire();
-    $display("%0t: link reset", $time);
+    $display("%0t: link resets", $time);
+    u_host.burst_held(24, '1);
     u_host.burst_held(16, '1);
     drops_expected = 0;
     u_host.send_held(4'h2, ID, 32'h0);
@@ -820,6 +855,11 @@ module dochart_arx_tb;
       "spread":      run_case("spread", 0, 0, 1);
       "delays":      run_case("delays", 0, 0, 1);
       "reset_core":  run_case("reset_core", 0, 0, 1);
+      "skips": begin
+        // The case's paths sit mostly on fingers 0 to 7, so E_early exceeds E_late
+        loop_direction = -1;
+        run_case("skips", 0, 0, 1);
+      end
       "reset_link":  run_reset_link();
       "reset_lock":  run_reset_lock();
       "acquisition": run_acquisition();
