@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - Shortening a user's delays makes several of its symbols ready at once, so the next one is despread with old weights and, behind other jobs, reads overwritten history.
      - serious
      - One unfinished job per user, and a user-symbol whose oldest sample is more than 505 samples old at admission is skipped, counted and reported.
-     - ``delays``
+     - ``delays``, ``skips``
    * - S4
      - A packet that starts just after the core enters reset is queued before the core-in-reset flag arrives, then read while the register file is still in reset and lost uncounted.
      - serious

@@ -72,6 +72,8 @@ Pins
      - ``host_rx_clk``
      - input packets
 
+In bypass (``test_mode`` at 1, ``scan_en`` at 0) the core runs from ``ref_clk`` at 117.5 MHz with the PLL off, so every output of the core clock domain changes after a rising edge of ``ref_clk``, and ``pll_lock`` stays low. Shift (both at 1) clocks every scan chain from ``ref_clk``.
+
 Converter port
 --------------
 
@@ -110,7 +112,7 @@ A packet is exactly 11 nibbles (44 bits) with ``host_rx_valid`` high: opcode (4 
      - none
      - ignored, and counted as a framing error
 
-A valid burst that is shorter or longer than 11 nibbles is discarded and sets ``STATUS.rx_frame``, with one exception: a burst of 16 or more nibbles that are all ``0xF`` is a link reset. At least one low cycle of ``host_rx_valid`` must separate packets.
+A valid burst that is shorter or longer than 11 nibbles is discarded and sets ``STATUS.rx_frame``, with one exception: a burst of 16 or more nibbles that are all ``0xF`` is a link reset. A second such burst after one low cycle is a second link reset. At least one low cycle of ``host_rx_valid`` must separate packets.
 
 Packets are applied in the order they arrive. A packet that ends while the core is in reset, or while the input queue (4 packets) is full, is dropped whole and counted in ``RX_DROPS``. The queue can only fill while the core is in reset, because the core takes one packet per core cycle.
 

@@ -303,3 +303,33 @@ Every exception has its reason in a comment beside it in ``sdc/``. Those inside 
    * - maximum delay of one core period with no hold check on ``rst_n``, the queue pointers, the queue words and the core-active flag
      - func, bypass, shift
      - the crossing check verifies each synchronizer and the qualified queue words
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - what it exercises
+   * - ``workload``
+     - eight aligned users on all sixteen elements, full load; prints ``user_chip_cycles`` and ``combiner_loop_cycles`` and gives the activity for power
+   * - ``bypass``
+     - the same kind of traffic with the core on ``ref_clk``, a masked core reset packet, core-clock pins following ``ref_clk``
+   * - ``doppler``
+     - 0.1% Doppler applied to the passband carrier, rate word set, carrier rotation on
+   * - ``spread``
+     - a user with delays spanning 400 samples, and a rejected write that would make 401
+   * - ``delays``
+     - delay writes while a symbol waits and while it runs, and a shortening from a spread near 400 to about 20
+   * - ``skips``
+     - symbols that age past the skip limit while ``run`` is 0, then a short Doppler loop phase
+   * - ``reset_core``
+     - a core reset packet in mid-traffic, a write in the first frame after it, and a fresh start
+   * - ``reset_link``
+     - two link resets in mid-traffic, a packet right after, decisions unchanged
+   * - ``reset_lock``
+     - the reference stopped in mid-traffic, so lock drops and the core is reset; packets during it dropped and counted
+   * - ``acquisition``
+     - packets during PLL acquisition dropped and counted, framing errors, interrupt, write masks
+   * - ``reset_all``
+     - ``rst_n`` at its minimum length at a random time in mid-traffic, then a full restart and an access right after
+
+Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 29 of 30 drawn mutants and 18 of 20 control mutants. Three survivors cannot be seen at the pins: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and the full weight clear after a core reset is covered by each user's own clear at enable.

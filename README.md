@@ -28,7 +28,7 @@ Closed:
 - the specification (doc/interface.rst, doc/plan.rst) and the review table (doc/design_review.rst);
 - the RTL of every unit, the chip top with all 68 pads, the PLL views (views/) and its behavioural model;
 - the bit-exact reference model and its case generator (model/), with six generated case sets in tests/cases;
-- the top-level testbench (tb/), ten runs driving the chip's pins only; `signoff run --only lock,design,bench,coverage,mutants` passes;
+- the top-level testbench (tb/), eleven runs driving the chip's pins only; `signoff run --only lock,design,bench,coverage,mutants` passes (29 of 30 mutants and 18 of 20 control mutants caught, 99.2% of lines and 96.9% of branches covered);
 - constraints for func, bypass and shift (sdc/) and the sign-off configuration (signoff/dochart_arx.toml); `signoff run --early` on the placed database passes;
 - the flow from synthesis to global placement (flow/, Makefile) and the floorplan check.
 
@@ -36,7 +36,7 @@ Open (each stands in signoff/pending with its reason):
 - scan insertion, clock tree, routing, GDS with seal ring and fill, and the whole sign-off run in all three modes;
 - the four `adc_cnv` paths, which miss only with ideal clocks and are judged again after the tree;
 - the cell count, 1.7 times the plan (doc/plan.rst, Size);
-- mutants that survive the bench (the bars are met; survivors are listed in the run log and get better tests);
+- three mutants survive the bench; doc/plan.rst (Verification) says why none of them can be seen at the pins;
 - the Doppler loop is not compared bit for bit in any bench run, since its update time follows the core's schedule;
 - the project's own scripts for scan shift, the four-state reset simulation, insertion delay, VDDA isolation after routing and DC electromigration do not exist yet.
 
