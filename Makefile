@@ -106,7 +106,7 @@ signoff-function:
 signoff-early: $(FLOW)/4_place.odb
 	signoff run signoff/dochart_arx.toml --early $(FLOW)/4_place.odb --out build/signoff_early -j 8
 
-CI_STEPS := model-test signoff-function flow check-floorplan check-floorplan-fault signoff-early
+CI_STEPS := model-test signoff-function reset-x reset-x-fault flow check-floorplan check-floorplan-fault signoff-early
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -117,3 +117,22 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# FOUR-STATE RESET CHECK
+.PHONY: reset-x reset-x-fault
+
+reset-x:
+	tests/fourstate/run.sh
+
+# The check must reject a copy of the RTL whose CNV register has no reset.
+reset-x-fault:
+	rm -rf build/fourstate/fault
+	mkdir -p build/fourstate/fault
+	cp -r rtl build/fourstate/fault/
+	patch -s -p1 -d build/fourstate/fault < tests/fourstate/fault_unreset.patch
+	if tests/fourstate/run.sh build/fourstate/fault build/fourstate/fault/out > build/fourstate/fault/run.log 2>&1; then \
+	  cat build/fourstate/fault/run.log; echo "the reset check accepted a CNV register without reset"; exit 1; \
+	fi
+	cat build/fourstate/fault/run.log
+	grep -q "^FAIL reset-x func: adc_cnv is" build/fourstate/fault/run.log
+	grep -q "^FAIL reset-x bypass: adc_cnv is" build/fourstate/fault/run.log

@@ -30,7 +30,8 @@ Closed:
 - the bit-exact reference model and its case generator (model/), with six generated case sets in tests/cases;
 - the top-level testbench (tb/), eleven runs driving the chip's pins only; `signoff run --only lock,design,bench,coverage,mutants` passes (29 of 30 mutants and 18 of 20 control mutants caught, 99.2% of lines and 96.9% of branches covered);
 - constraints for func, bypass and shift (sdc/) and the sign-off configuration (signoff/dochart_arx.toml); `signoff run --early` on the placed database passes;
-- the flow from synthesis to global placement (flow/, Makefile) and the floorplan check.
+- the flow from synthesis to global placement (flow/, Makefile) and the floorplan check;
+- the four-state reset simulation in Icarus (`make reset-x`): no control output is unknown after `rst_n`, in func and bypass, and the check fails on a copy with the CNV register's reset removed. Icarus cannot read the resampler's array-slice assignments, so that one module is simulated from the Verilog that Yosys writes from it.
 
 Open (each stands in signoff/pending with its reason):
 - scan insertion, clock tree, routing, GDS with seal ring and fill, and the whole sign-off run in all three modes;
@@ -38,7 +39,7 @@ Open (each stands in signoff/pending with its reason):
 - the cell count, 1.7 times the plan (doc/plan.rst, Size);
 - three mutants survive the bench; doc/plan.rst (Verification) says why none of them can be seen at the pins;
 - the Doppler loop is not compared bit for bit in any bench run, since its update time follows the core's schedule;
-- the project's own scripts for scan shift, the four-state reset simulation, insertion delay, VDDA isolation after routing and DC electromigration do not exist yet.
+- the project's own scripts for scan shift, insertion delay, VDDA isolation after routing and DC electromigration do not exist yet.
 
 ## Tools
 
@@ -46,7 +47,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 
 ## Use
 
-    make ci          # the test command: model tests, bench, coverage and mutants, flow to placement, floorplan checks, early sign-off
+    make ci          # the test command: model tests, bench, coverage and mutants, four-state reset, flow to placement, floorplan checks, early sign-off
     make flow        # synthesis, floorplan, power grid, placement and a picture, in build/flow
     python3 model/gen_cases.py   # regenerates tests/cases
 
