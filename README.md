@@ -8,7 +8,7 @@ The chip is **not signed off**. The flow reaches global placement; clock tree, r
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit `3174d6e` and later on this branch (runs/index.rst has the table of runs).
+Placement figures come from run r02 (commit `393d5c7`), bench figures from the sign-off bench at commit `059e8a5`; runs/index.rst has the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
