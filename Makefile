@@ -29,15 +29,19 @@ SYNTH_INPUTS := flow/settings.tcl flow/synth.tcl $(RTL) $(DESIGN_JSON) $(VIEWS)
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(FLOW)/1_synth.v $(VIEWS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/2_floorplan.odb
 PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(FLOW)/3_pdn.odb $(SDC) $(VIEWS)
+CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(FLOW)/4_place.odb $(SDC) $(VIEWS)
+GRT_INPUTS := flow/settings.tcl flow/grt.tcl $(FLOW)/5_cts.odb $(SDC) $(VIEWS)
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
-.PHONY: flow synth floorplan pdn place picture check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts grt picture check-floorplan check-floorplan-fault clean-flow FORCE
 
 flow: place picture
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 place: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_cts.odb
+grt: $(FLOW)/6_grt.odb
 picture: $(FLOW)/4_place.png
 
 # A stage runs again when the content of its inputs changes: each stamp holds their hash
@@ -51,12 +55,16 @@ $(FLOW)/1_synth.stamp: STAMP_INPUTS = $(SYNTH_INPUTS)
 $(FLOW)/2_floorplan.stamp: STAMP_INPUTS = $(FLOORPLAN_INPUTS)
 $(FLOW)/3_pdn.stamp: STAMP_INPUTS = $(PDN_INPUTS)
 $(FLOW)/4_place.stamp: STAMP_INPUTS = $(PLACE_INPUTS)
+$(FLOW)/5_cts.stamp: STAMP_INPUTS = $(CTS_INPUTS)
+$(FLOW)/6_grt.stamp: STAMP_INPUTS = $(GRT_INPUTS)
 $(FLOW)/picture.stamp: STAMP_INPUTS = $(PICTURE_INPUTS)
 
 $(FLOW)/1_synth.stamp: $(SYNTH_INPUTS)
 $(FLOW)/2_floorplan.stamp: $(FLOORPLAN_INPUTS)
 $(FLOW)/3_pdn.stamp: $(PDN_INPUTS)
 $(FLOW)/4_place.stamp: $(PLACE_INPUTS)
+$(FLOW)/5_cts.stamp: $(CTS_INPUTS)
+$(FLOW)/6_grt.stamp: $(GRT_INPUTS)
 $(FLOW)/picture.stamp: $(PICTURE_INPUTS)
 
 # STAGES
@@ -73,6 +81,14 @@ $(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.stamp
 $(FLOW)/4_place.odb: $(FLOW)/4_place.stamp
 	$(OPENROAD) flow/place.tcl > $(FLOW)/4_place.log 2>&1 || { tail -40 $(FLOW)/4_place.log; exit 1; }
 	grep -E "^(tns|wns|worst slack|Design area|Standard-cell density)" $(FLOW)/4_place.log
+
+$(FLOW)/5_cts.odb: $(FLOW)/5_cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(FLOW)/5_cts.log 2>&1 || { tail -40 $(FLOW)/5_cts.log; exit 1; }
+	grep -E "^(tns|wns|worst slack|insertion|Design area)|RSZ-0032" $(FLOW)/5_cts.log
+
+$(FLOW)/6_grt.odb: $(FLOW)/6_grt.stamp
+	$(OPENROAD) flow/grt.tcl > $(FLOW)/6_grt.log 2>&1 || { tail -40 $(FLOW)/6_grt.log; exit 1; }
+	grep -E "^(tns|wns|worst slack|Total)" $(FLOW)/6_grt.log
 
 $(FLOW)/4_place.png: $(FLOW)/picture.stamp
 	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log

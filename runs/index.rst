@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, in the functional mode, before the clock tree (ideal clocks). Hold, overflow and DRC need a clock tree and routing, which no run has reached yet.
+Every run that decided something has a record beside this table. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, in the functional mode, before the clock tree (ideal clocks). Hold and overflow need a clock tree and global routing, first reached in r03; DRC needs detailed routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +42,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - not run
      - 55,444
      - 0.933
+   * - r03
+     - global route (tree builder's own structure)
+     - -4.93 (after the tree: -1.05)
+     - -1,036.7 (after the tree: -74.2)
+     - -8.16 (after the tree: -7.32)
+     - 0
+     - not run
+     - 55,444 and 1,247 hold buffers
+     - 0.933 before the tree

@@ -4,7 +4,7 @@ Dochart-ARX is a full chip in IHP SG13G2: a 16-element spread-spectrum array rec
 
 <img src="runs/r02_place.png" width="320" alt="placed chip, run r02">
 
-The chip is **not signed off**. The flow reaches global placement; clock tree, routing, GDS and the whole sign-off run are open.
+The chip is **not signed off**. The flow reaches global placement in CI, and a first clock tree and global route (`make cts grt`, outside CI) missed the insertion budget; the designed clock trunk, scan, detailed routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
@@ -18,9 +18,10 @@ Placement figures come from run r02 (commit `393d5c7`), bench figures from the s
 | synthesized cells | planned 32,000, ceiling 64,000 | 55,444 | r02 |
 | starting utilization | 52% | 51.9% (core 2,307 x 2,310 um, die 3,018 x 3,020 um) | r02 |
 | PLL keep-out, pad sides, macro orientation, rows | the plan's floorplan | 11 of 11 checks pass | r02, `make check-floorplan` |
-| insertion delay from `u_pll/CLK` | at most 3.0 ns | not measured (no clock tree) | |
+| insertion delay from `u_pll/CLK` | at most 3.0 ns | 1.78 to 5.79 ns with the tree builder's own structure, over budget; the designed trunk is not built yet | r03 |
+| global-route overflow | 0 | 0 on every layer (setup WNS -4.93 ns and hold -8.16 ns there, with the over-budget tree) | r03 |
 | static IR drop, VDD, VSS, VDDA, VSSA | at most 3% | not measured | |
-| DRC, LVS, hold, routing | clean | not run | |
+| DRC, LVS, detailed routing | clean | not run | |
 
 ## Status
 
@@ -34,7 +35,7 @@ Closed:
 - the four-state reset simulation in Icarus (`make reset-x`): no control output is unknown after `rst_n`, in func and bypass, and the check fails on a copy with the CNV register's reset removed. Icarus cannot read the resampler's array-slice assignments, so that one module is simulated from the Verilog that Yosys writes from it.
 
 Open (each stands in signoff/pending with its reason):
-- scan insertion, clock tree, routing, GDS with seal ring and fill, and the whole sign-off run in all three modes;
+- scan insertion, the designed clock trunk (run r03 shows why the stock tree misses 3.0 ns), detailed routing, GDS with seal ring and fill, and the whole sign-off run in all three modes;
 - the four `adc_cnv` paths, which miss only with ideal clocks and are judged again after the tree;
 - the cell count, 1.7 times the plan (doc/plan.rst, Size);
 - three mutants survive the bench; doc/plan.rst (Verification) says why none of them can be seen at the pins;
