@@ -28,12 +28,15 @@ VIEWS := views/arx_pll.v views/arx_pll.lef views/arx_pll_slow.lib views/arx_pll_
 SYNTH_INPUTS := flow/settings.tcl flow/synth.tcl $(RTL) $(DESIGN_JSON) $(VIEWS)
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(FLOW)/1_synth.v $(VIEWS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/2_floorplan.odb
-PLACE_INPUTS := flow/settings.tcl flow/place.tcl $(FLOW)/3_pdn.odb $(SDC) $(VIEWS)
+PLACE_INPUTS := flow/settings.tcl flow/scan.tcl flow/place.tcl $(FLOW)/3_pdn.odb $(SDC) $(VIEWS)
 CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(FLOW)/4_place.odb $(SDC) $(VIEWS)
 GRT_INPUTS := flow/settings.tcl flow/grt.tcl $(FLOW)/5_cts.odb $(SDC) $(VIEWS)
+ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(FLOW)/6_grt.odb $(SDC) $(VIEWS)
+ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(FLOW)/7_route.odb $(SDC) $(VIEWS)
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/8_eco.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
-.PHONY: flow synth floorplan pdn place cts grt picture check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts grt route eco final picture check-floorplan check-floorplan-fault clean-flow FORCE
 
 flow: place picture
 synth: $(FLOW)/1_synth.v
@@ -42,6 +45,9 @@ pdn: $(FLOW)/3_pdn.odb
 place: $(FLOW)/4_place.odb
 cts: $(FLOW)/5_cts.odb
 grt: $(FLOW)/6_grt.odb
+route: $(FLOW)/7_route.odb
+eco: $(FLOW)/8_eco.odb
+final: $(FLOW)/final.odb
 picture: $(FLOW)/4_place.png
 
 # A stage runs again when the content of its inputs changes: each stamp holds their hash
@@ -57,6 +63,9 @@ $(FLOW)/3_pdn.stamp: STAMP_INPUTS = $(PDN_INPUTS)
 $(FLOW)/4_place.stamp: STAMP_INPUTS = $(PLACE_INPUTS)
 $(FLOW)/5_cts.stamp: STAMP_INPUTS = $(CTS_INPUTS)
 $(FLOW)/6_grt.stamp: STAMP_INPUTS = $(GRT_INPUTS)
+$(FLOW)/7_route.stamp: STAMP_INPUTS = $(ROUTE_INPUTS)
+$(FLOW)/8_eco.stamp: STAMP_INPUTS = $(ECO_INPUTS)
+$(FLOW)/final.stamp: STAMP_INPUTS = $(FINAL_INPUTS)
 $(FLOW)/picture.stamp: STAMP_INPUTS = $(PICTURE_INPUTS)
 
 $(FLOW)/1_synth.stamp: $(SYNTH_INPUTS)
@@ -65,6 +74,9 @@ $(FLOW)/3_pdn.stamp: $(PDN_INPUTS)
 $(FLOW)/4_place.stamp: $(PLACE_INPUTS)
 $(FLOW)/5_cts.stamp: $(CTS_INPUTS)
 $(FLOW)/6_grt.stamp: $(GRT_INPUTS)
+$(FLOW)/7_route.stamp: $(ROUTE_INPUTS)
+$(FLOW)/8_eco.stamp: $(ECO_INPUTS)
+$(FLOW)/final.stamp: $(FINAL_INPUTS)
 $(FLOW)/picture.stamp: $(PICTURE_INPUTS)
 
 # STAGES
@@ -90,6 +102,17 @@ $(FLOW)/6_grt.odb: $(FLOW)/6_grt.stamp
 	$(OPENROAD) flow/grt.tcl > $(FLOW)/6_grt.log 2>&1 || { tail -40 $(FLOW)/6_grt.log; exit 1; }
 	grep -E "^(tns|wns|worst slack|Total)" $(FLOW)/6_grt.log
 
+$(FLOW)/7_route.odb: $(FLOW)/7_route.stamp
+	$(OPENROAD) flow/route.tcl > $(FLOW)/7_route.log 2>&1 || { tail -40 $(FLOW)/7_route.log; exit 1; }
+	grep -E "DRT-0199|ANT-000" $(FLOW)/7_route.log | tail -4
+
+$(FLOW)/8_eco.odb: $(FLOW)/8_eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(FLOW)/8_eco.log 2>&1 || { tail -40 $(FLOW)/8_eco.log; exit 1; }
+	grep -E "^(tns|wns|worst slack)|DRT-0199|ANT-000" $(FLOW)/8_eco.log | tail -12
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.stamp
+	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || { tail -40 $(FLOW)/final.log; exit 1; }
+
 $(FLOW)/4_place.png: $(FLOW)/picture.stamp
 	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log
 
@@ -109,6 +132,9 @@ check-floorplan-fault: $(FLOW)/2_floorplan.odb $(FLOW)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# OWN CHECKS AND VIEWS
+include $(wildcard mk/*.mk)
 
 # CHECKS
 .PHONY: ci model-test signoff-function signoff-early
@@ -152,3 +178,24 @@ reset-x-fault:
 	cat build/fourstate/fault/run.log
 	grep -q "^FAIL reset-x func: adc_cnv is" build/fourstate/fault/run.log
 	grep -q "^FAIL reset-x bypass: adc_cnv is" build/fourstate/fault/run.log
+
+# SIGN-OFF
+# The whole sign-off run on the final database and GDS, then the project's own checks. Every step runs,
+# and the summary line counts them.
+.PHONY: signoff
+SIGNOFF_OUT := build/signoff/dochart_arx
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-scan check-scan-fault check-layout check-layout-fault check-insertion check-insertion-fault \
+  check-em check-em-fault reset-x reset-x-fault
+
+signoff: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.gds
+	@passed=0; failed=0; \
+	echo "=== signoff run"; \
+	if signoff run signoff/dochart_arx.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "=== signoff run FAILED"; fi; \
+	for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

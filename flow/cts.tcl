@@ -36,12 +36,33 @@ foreach cell [get_cells *u_cell] {
   }
 }
 unset_dont_touch $wrapped_cells
+
+# CLOCK ROOT
+# The core clock mux and the root gate stand in the corridor under the PLL's clock pin, so that the tree
+# starts at the PLL and not where the placer left them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pll [$block findInst $pll_instance]
+lassign [[$pll findITerm CLK] getAvgXY] found pll_clk_x pll_clk_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root_y [expr {[[$pll getBBox] yMin] - round($pll_ring * $dbu) - 2 * $row_height}]
+set root_x [expr {$pll_clk_x - round(10 * $dbu)}]
+foreach name $clock_root_cells {
+  set inst [$block findInst $name]
+  $inst setLocation $root_x $root_y
+  $inst setPlacementStatus PLACED
+  set root_x [expr {[[$inst getBBox] xMax] + round(2 * $dbu)}]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 estimate_parasitics -placement
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks and the root is buffered.
-# Balancing loads are left out: the builder finds no layout for its inverter here (CTS-0118).
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The wires from the
+# root in the north-east corner to the sinks' centre are buffered every 400 um: at 100 um the mean register
+# arrival was 5.1 ns. Balancing loads are left out: the builder finds no layout for its inverter here (CTS-0118).
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load
+  -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none -balance_levels
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the registers' mean clock arrival, which exists only now.
@@ -49,11 +70,88 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The core clock mux sits about 2 mm of wire from the PLL pin. A buffer on that wire, with the mux released,
-# left clk_core without a path to any register, so the mux is held and the limit set above that wire.
+# The wrapped cells are held again. repair_clock_nets is not run: it would put a buffer between the PLL pin
+# and the held clock mux (RSZ-3006), and the trunk already buffers the long clock wires.
 set_dont_touch $wrapped_cells
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 2000
+
+# SRAM CLOCK TAPS
+# An SRAM's read data binds its paths, so each SRAM clock pin is moved up its branch of the tree to a net
+# that the clock reaches about sram_tap_lead earlier than the registers, through a buffer of its own.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clk_core reaches none of the registers"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Arrivals exist only once the timer has searched.
+report_worst_slack -max
+set register_target [mean_arrival [all_registers -clock_pins -rise_clock clk_core]]
+set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
+set sram_taps 0
+foreach pin [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "name == A_CLK || name == B_CLK"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set target [expr {$register_target - $sram_tap_lead}]
+  set net [$iterm getNet]
+  # Walk up through the tree's buffers while their inputs are still later than the target.
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    set arrival [clock_arrival [lindex [get_pins [[$driver getInst] getName]/A] 0]]
+    if {$arrival eq "" || $arrival < $target} break
+    set net [$input getNet]
+  }
+  if {$net eq [$iterm getNet]} continue
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set offset [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? 6000 : -6000}]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  set tap [odb::dbInst_create $block $tap_master clk_sram_tap_$sram_taps]
+  $tap setLocation $pin_x [expr {$pin_y + $offset}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  set tap_net [odb::dbNet_create $block clk_sram_tap_${sram_taps}_x]
+  $tap_net setSigType CLOCK
+  [$tap findITerm X] connect $tap_net
+  $iterm connect $tap_net
+  # A tree buffer left without loads goes.
+  set orphan [[lindex [$old_net getITerms] 0] getInst]
+  if {[llength [$old_net getITerms]] == 1 && [string match sg13g2_buf_* [[$orphan getMaster] getName]]} {
+    odb::dbInst_destroy $orphan
+    odb::dbNet_destroy $old_net
+  }
+  incr sram_taps
+}
+global_connect
+puts [format "SRAM clock taps: %d pins moved, register mean arrival %.3f ns" $sram_taps $register_target]
+estimate_parasitics -placement
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 

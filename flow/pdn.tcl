@@ -21,7 +21,17 @@ add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# The analog pads feed the PLL alone, on nets of their own.
+# The analog pads feed the PLL alone, on nets of their own. The netlist already joins each pad to the PLL
+# on a signal net, so that net takes the supply's name before the straps are built on it.
+foreach {pad_net supply_net kind} {vdda VDDA POWER vssa VSSA GROUND} {
+  set net [$block findNet $pad_net]
+  if {$net eq "NULL"} {
+    error "the netlist has no net $pad_net"
+  }
+  $net rename $supply_net
+  $net setSigType $kind
+  $net setSpecial
+}
 foreach {net pad pin kind} {VDDA vdda VDDA -power VSSA vssa VSSA -ground} {
   add_global_connection -net $net -inst_pattern "^u_pad_$pad\$" -pin_pattern {^pad$} $kind
   add_global_connection -net $net -inst_pattern "^$pll_instance\$" -pin_pattern "^$pin\$" $kind

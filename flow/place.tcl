@@ -5,6 +5,11 @@ foreach lib [dict get $corner_libs slow] {
   read_liberty $lib
 }
 
+# SCAN FLOPS
+# The constraints are read after the flops are replaced, since they name registers.
+source flow/scan.tcl
+scan_swap
+
 # CONSTRAINTS
 # OpenSTA only warns when an object in the SDC matches nothing, so the warnings are caught and fail the stage.
 set sdc_files $::env(SDC)
@@ -47,7 +52,8 @@ foreach clock [all_clocks] {
 tee -variable endpoint_log {check_setup -verbose -unconstrained_endpoints}
 set unconstrained {}
 foreach line [split $endpoint_log "\n"] {
-  if {[regexp {^  (\S+)$} $line match endpoint] && $endpoint ni $clock_sources} {
+  # Scan inputs are joined only once the chains are stitched after global placement.
+  if {[regexp {^  (\S+)$} $line match endpoint] && $endpoint ni $clock_sources && ![string match */SCD $endpoint]} {
     lappend unconstrained $endpoint
   }
 }
@@ -68,6 +74,13 @@ remove_buffers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.3
 global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+scan_stitch $build_dir/scan_chains.tsv
+# The constraints are read again for the exceptions on the lockup latches.
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
 
 # REPAIR
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]

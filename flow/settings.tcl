@@ -99,8 +99,17 @@ set core_ring_offset 4.0
 set analog_strap_width 8.0
 set analog_stub_length 6.0
 
+# CLOCK TREE
+set clock_root_cells {u_core.u_clock_reset.u_core_clk_mux.u_cell u_core.u_clock_reset.u_root_gate.u_cell}
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_lead 0.9
+
 # PLACEMENT AND ROUTING
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set top_signal_layer Metal5
 set place_density 0.65
+
+# FILL
+# Filler cells only: the decoupling cells broke Metal1 rules beside routed pins.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,10 +1,13 @@
 include = "signoff/dochart_arx.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
@@ -97,6 +100,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after synthesis. The RTL leaves scan_in unread and ties scan_out low, and scan_en is low in functional operation."
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "A scan chain passes from one clock to another through a lockup latch, transparent while the launching clock is low, so that the receiving flop takes the bit of the same shift cycle."
+
+# OUTLINE AT RTL FREEZE
+# The frozen netlist at 52% starting utilization gives a core of 2,307.36 x 2,309.58 um and a die of
+# 3,017.76 x 3,020.22 um.
+[[goal]]
+figure = "die_width_um"
+max = 3017.76
+
+[[goal]]
+figure = "die_height_um"
+max = 3020.22
+
+[[goal]]
+figure = "core_width_um"
+max = 2307.36
+
+[[goal]]
+figure = "core_height_um"
+max = 2309.58
 
 # POWER
 [power]

@@ -1,0 +1,52 @@
+source flow/settings.tcl
+set_thread_count 8
+read_db $build_dir/6_grt.odb
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ANTENNAS
+# Global routing is redone in this session, since the incremental router needs its own state.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The incremental router stops on a heap underflow (GRT-0183) on nets with the tree's non-default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+global_route
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+# FILL
+# Filler cells go in before detailed routing, so that the router sees the final rows.
+filler_placement $filler_cells
+global_connect
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS AFTER ROUTING
+# Diodes placed before routing do not cover every net, so the router's result is checked and repaired.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build_dir/7_route_antenna.rpt
+
+write_db $build_dir/7_route.odb
