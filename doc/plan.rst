@@ -263,7 +263,9 @@ SDO is sampled one SCLK period (four core cycles, 34.04 ns) after the core edge 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The limit is 3.0 ns at slow from ``u_pll/CLK`` to the registers. The farthest register is about 4 mm Manhattan from the PLL pin in the north-east corner. A buffered trunk costs about 0.1 ns per 200 um segment at slow, so the trunk to the far channel centres takes about 2 ns and the leaf levels the rest. The tree is therefore built as a designed trunk from the PLL pin to the centres of channels A, B and the combiner channel, with the SRAM taps taken early.
+The limit is 3.0 ns at slow from ``u_pll/CLK`` to the registers. The farthest register is about 4 mm Manhattan from the PLL pin in the north-east corner. A buffered trunk costs about 0.1 ns per 200 um segment at slow, so the trunk to the far channel centres takes about 2 ns and the leaf levels the rest.
+
+The tree as built (``flow/cts.tcl``) has three parts. The core clock mux and the root gate are locked in the corridor under the PLL's clock pin, since the tree builder otherwise moves the root gate to the sinks' centre. The wire from the root gate to the root of the builder's tree at the core centre, about 1.9 mm, gets a ``sg13g2_buf_16`` beside the gate and one every 400 um, since the builder leaves it unbuffered. Below the centre the builder makes the tree with clusters of eight sinks and buffers every 400 um, and balances the clock-gated branches. Each SRAM clock pin is then moved up its branch to a net that the clock reaches about 0.9 ns before the registers' mean arrival, through a buffer of its own. The first run of this tree gives a mean register arrival of about 3.9 ns, so the limit is not met yet (runs folder, record r04). A designed trunk to the four quadrant centres, built before the tree builder ran on the tap nets, left the clock-gated branches unbalanced by over 1 ns and was dropped.
 
 Combiner loop
 ~~~~~~~~~~~~~
@@ -274,6 +276,29 @@ IR drop
 ~~~~~~~
 
 The limit is 3% of 1.2 V, 36 mV, on each of VDD, VSS, VDDA and VSSA. VDDA carries only the PLL's 3 mA, so its straps from the analog pad are sized for electromigration rather than drop. The core grid is fed from four VDD and four VSS pads, one pair on each side, through the core ring on the two top metals.
+
+Scan
+----
+
+Scan is inserted by ``flow/scan.tcl`` in the placement stage. Before global placement every flip-flop that ``ref_clk`` can clock in shift becomes a ``sg13g2_sdfrbpq_1`` with its enable on the ``scan_en`` pad, and every clock gate that synthesis tied off gets ``scan_en`` on its test enable, so that shifting clocks every register. The root gate keeps ``test_mode`` on its test enable. After global placement the scan flops are ordered in a serpentine over 45 um strips, the clock root with most flops first, and cut into four chains of equal length. A lockup latch (``sg13g2_dllrq_1``, transparent while the launching clock is low) stands wherever a chain passes to another clock root, and each chain's last flop reaches its ``scan_out`` pad through an AND with ``scan_en``, so the pins stay low outside shift. The chains are listed in ``build/flow/scan_chains.tsv``, which the shift simulation reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - scan flops
+     - 10,457
+   * - chains
+     - 4 (2,614, 2,614, 2,614, 2,615)
+   * - lockup latches
+     - 2 (core to RX clock, RX to reference clock, both in chain 3)
+   * - clock gates on ``scan_en``
+     - 262
+   * - flops left out
+     - 52
+
+The flops left out are the 46 of the reset and two-flop synchronizers, so that in test mode the resets and the lock status come from their pins alone and no chain ends on a first stage, and the six host port registers (``irq``, ``host_tx_d``, ``host_tx_valid``), whose clock comes from the TX divider's register and would toggle with the shifted data.
 
 Verification
 ------------

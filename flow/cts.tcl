@@ -55,6 +55,11 @@ foreach name $clock_root_cells {
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+# The tree builder otherwise moves the root gate to the sinks' centre and clones the mux there, which put
+# 1.3 ns of wire between the PLL and the root. Both cells are locked while the tree is built.
+foreach name $clock_root_cells {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
 
 estimate_parasitics -placement
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. The wires from the
@@ -62,7 +67,64 @@ estimate_parasitics -placement
 # arrival was 5.1 ns. Balancing loads are left out: the builder finds no layout for its inverter here (CTS-0118).
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none -balance_levels
+  -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none
+
+# CLOCK TRUNK
+# The builder leaves the wire from the root gate to the root of its tree, about 1.9 mm from the north-east
+# corner to the core centre, without repeaters (1.9 ns at slow). The trunk gets a buffer beside the gate,
+# whose drive is weak, and then one every trunk_step um.
+proc trunk_repeaters {net_name master step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    error "$net_name has no driver or no load"
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set x1 0.0
+  set y1 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set x1 [expr {$x1 + $x / double([llength $loads])}]
+    set y1 [expr {$y1 + $y / double([llength $loads])}]
+  }
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set count [expr {int(ceil($length / $step))}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set net_in $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set fraction [expr {($i - 1) / double($count)}]
+    set buffer [odb::dbInst_create $block $master clk_trunk_$i]
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net_in
+    set net_in [odb::dbNet_create $block clk_trunk_${i}_x]
+    $net_in setSigType CLOCK
+    [$buffer findITerm X] connect $net_in
+  }
+  foreach iterm $loads {
+    $iterm connect $net_in
+  }
+  puts [format "trunk: %s, %.0f um, %d repeaters" $net_name $length $count]
+}
+
+trunk_repeaters $clock_root_net [[ord::get_db] findMaster $trunk_buffer] $trunk_step
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_dont_touch [get_cells clk_trunk_*]
+
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the registers' mean clock arrival, which exists only now.

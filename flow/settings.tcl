@@ -100,6 +100,9 @@ set analog_strap_width 8.0
 set analog_stub_length 6.0
 
 # CLOCK TREE
+set clock_root_net u_core.clk_core
+set trunk_buffer sg13g2_buf_16
+set trunk_step 400.0
 set clock_root_cells {u_core.u_clock_reset.u_core_clk_mux.u_cell u_core.u_clock_reset.u_root_gate.u_cell}
 set sram_tap_buffer sg13g2_buf_8
 set sram_tap_lead 0.9
