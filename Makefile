@@ -33,7 +33,7 @@ CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(FLOW)/4_place.odb $(SDC) $(VIEWS)
 GRT_INPUTS := flow/settings.tcl flow/grt.tcl $(FLOW)/5_cts.odb $(SDC) $(VIEWS)
 ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(FLOW)/6_grt.odb $(SDC) $(VIEWS)
 ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(FLOW)/7_route.odb $(SDC) $(VIEWS)
-FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/8_eco.odb
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/7_route.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
 .PHONY: flow synth floorplan pdn place cts grt route eco final picture check-floorplan check-floorplan-fault clean-flow FORCE
@@ -113,6 +113,16 @@ $(FLOW)/8_eco.odb: $(FLOW)/8_eco.stamp
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || { tail -40 $(FLOW)/final.log; exit 1; }
 
+$(FLOW)/4_place.v: $(FLOW)/4_place.odb flow/netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD) flow/netlist.tcl > $(FLOW)/4_place_netlist.log 2>&1 || { tail -20 $(FLOW)/4_place_netlist.log; exit 1; }
+
+# The chains of the placed database, shifted in CI
+.PHONY: check-scan-placed check-scan-placed-fault
+check-scan-placed: $(FLOW)/4_place.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FLOW)/4_place.v
+check-scan-placed-fault: $(FLOW)/4_place.v
+	$(MAKE) --no-print-directory check-scan-fault SCAN_NETLIST=$(FLOW)/4_place.v
+
 $(FLOW)/4_place.png: $(FLOW)/picture.stamp
 	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log
 
@@ -148,7 +158,8 @@ signoff-function:
 signoff-early: $(FLOW)/4_place.odb
 	signoff run signoff/dochart_arx.toml --early $(FLOW)/4_place.odb --out build/signoff_early -j 8
 
-CI_STEPS := model-test signoff-function reset-x reset-x-fault flow check-floorplan check-floorplan-fault signoff-early
+CI_STEPS := model-test signoff-function reset-x reset-x-fault flow check-floorplan check-floorplan-fault \
+  check-scan-placed check-scan-placed-fault signoff-early
 
 # Every step runs, and the summary line counts them.
 ci:

@@ -300,6 +300,13 @@ Scan is inserted by ``flow/scan.tcl`` in the placement stage. Before global plac
 
 The flops left out are the 46 of the reset and two-flop synchronizers, so that in test mode the resets and the lock status come from their pins alone and no chain ends on a first stage, and the six host port registers (``irq``, ``host_tx_d``, ``host_tx_valid``), whose clock comes from the TX divider's register and would toggle with the shifted data.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first full pass (runs folder, record r04) called for no RTL change: its misses are in the clock tree, placement and timing repair, and every bench run passes. From here on an RTL change needs a reason from a report, the review table or a failing test, and is recorded with it.
+
+The outline comes from the frozen netlist at 52% starting utilization: 932,972 um2 of standard cells and 1,834,324 um2 of SRAMs and PLL give a core of 2,307.36 x 2,309.58 um and a die of 3,017.76 x 3,020.22 um. The sign-off configuration holds both as goals.
+
 Verification
 ------------
 

@@ -29,21 +29,41 @@ report_tns
 
 # REPAIR
 # Fill is taken out so that new buffers find room, and the changed nets are routed again incrementally.
+proc design_signature {} {
+  set signature {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::filler_cells} {
+      lappend signature "[$inst getName] $master"
+    }
+  }
+  return [lsort $signature]
+}
+
 remove_fillers
+set before [design_signature]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.03
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 filler_placement $filler_cells
 global_connect
-detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[design_signature] ne $before} {
+  detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+} else {
+  puts "eco: the repair changed no cell, so the routing stands"
+}
 check_antennas -report_file $build_dir/8_eco_antenna.rpt
 
 # REPORTS

@@ -22,6 +22,18 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# SCAN ENABLE
+# The scan enable pad drives every scan flop and clock gate, over 10,000 pins. Its net is constant under the
+# functional constraints, so earlier repairs left it unbuffered, and antenna repair on it did not finish in
+# 30 minutes. It is released from case analysis while repair_design builds its buffer tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it keeps the most room; Metal3 less, the upper layers little.
 set_routing_layers -signal $signal_layers -clock $clock_layers

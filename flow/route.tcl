@@ -41,10 +41,16 @@ global_connect
 detailed_route \
   -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 
+write_db $build_dir/7_route_unrepaired.odb
+
 # ANTENNAS AFTER ROUTING
-# Diodes placed before routing do not cover every net, so the router's result is checked and repaired.
+# Diodes placed before routing do not cover every net, so the router's result is checked and repaired. The
+# fill comes out first, since the diodes need its room.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  remove_fillers
   repair_antennas -ratio_margin 10
+  filler_placement $filler_cells
+  global_connect
   detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build_dir/7_route_antenna.rpt
