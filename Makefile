@@ -36,7 +36,7 @@ ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(FLOW)/7_route.odb $(SDC) $(VIEWS)
 FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/7_route.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
-.PHONY: flow synth floorplan pdn place cts grt route eco final picture check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts grt route eco final picture picture-final check-floorplan check-floorplan-fault clean-flow FORCE
 
 flow: place picture
 synth: $(FLOW)/1_synth.v
@@ -49,6 +49,7 @@ route: $(FLOW)/7_route.odb
 eco: $(FLOW)/8_eco.odb
 final: $(FLOW)/final.odb
 picture: $(FLOW)/4_place.png
+picture-final: $(FLOW)/final.png
 
 # A stage runs again when the content of its inputs changes: each stamp holds their hash
 # and is rewritten only when that hash differs.
@@ -122,6 +123,9 @@ check-scan-placed: $(FLOW)/4_place.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FLOW)/4_place.v
 check-scan-placed-fault: $(FLOW)/4_place.v
 	$(MAKE) --no-print-directory check-scan-fault SCAN_NETLIST=$(FLOW)/4_place.v
+
+$(FLOW)/final.png: $(FLOW)/final.odb flow/picture.tcl flow/picture.py
+	PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 || { tail -20 $(FLOW)/final_picture.log; exit 1; }
 
 $(FLOW)/4_place.png: $(FLOW)/picture.stamp
 	$(OPENROAD) flow/picture.tcl 2>&1 | tee $(FLOW)/picture.log

@@ -47,6 +47,9 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 global_route -start_incremental
+# The resizer reads only its own estimates, not the extracted parasitics (EST-0027 and wire-load models
+# otherwise), so the repairs are judged on the global routes.
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin 0.03

@@ -18,6 +18,8 @@ colours = {
     "OUTLINE": 0x8080ff,
     "PLACEMENT_BLK": 0xff4040,
     "Metal4.OBS": 0x30a030,
+    "Metal4": 0x80c080,
+    "Metal5": 0xd0a040,
     "TopMetal2": 0xc02060,
 }
 layout = view.active_cellview().layout()

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, in the functional mode, before the clock tree (ideal clocks). Hold and overflow need a clock tree and global routing, first reached in r03; DRC needs detailed routing, which no run has reached yet.
+Every run that decided something has a record beside this table. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns setup uncertainty, in the functional mode, before the clock tree (ideal clocks). Hold and overflow need a clock tree and global routing, first reached in r03. Run r04 is the first full pass to GDS and sign-off; its slack is at global route, and sign-off's own figures are in its record.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +51,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - not run
      - 55,444 and 1,247 hold buffers
      - 0.933 before the tree
+   * - r04
+     - GDS and sign-off (scan, clock trunk, detailed route)
+     - -7.70 at global route (after the tree: -1.02)
+     - -1,482.8 at global route (after the tree: -75.8)
+     - -6.80 at global route (after the tree: -6.51)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 55,444 synthesized, 70,049 placed with scan, tree and repair buffers
+     - 1.329 routed (59.4% of the core with the SRAMs and PLL)

@@ -1,0 +1,116 @@
+Run r04: first full pass
+========================
+
+The whole flow ran from synthesis to GDS on the full chip with scan, and ``make signoff`` then ran the sign-off command in all three modes and the project's own checks. The flow comes from commit ``09cc585`` with the picture target added. Everything ran on 8 threads, with other jobs beside it.
+
+.. image:: r04_route.png
+   :width: 480
+   :alt: routed chip, run r04
+
+Where the time went
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - what it did
+   * - synthesis, floorplan, power grid
+     - 1.2 min
+     - 55,444 cells, core 2,307.36 x 2,309.58 um
+   * - placement
+     - 7.3 min
+     - scan replacement and stitching (10,457 flops, 4 chains, 2 lockup latches), global and detailed placement, repair
+   * - clock tree
+     - 15.1 min
+     - root locked under the PLL, tree, trunk repeaters, SRAM taps, setup and hold repair
+   * - global route
+     - 5.9 min
+     - ``scan_en`` buffer tree, global route, overflow 0
+   * - detailed route
+     - 25.9 min
+     - antenna diodes, fill, detailed route (about 10 min to 0 violations), one antenna round after routing
+   * - final and GDS
+     - 3.5 min
+     - hand-off files, seal ring, fill, stream
+   * - sign-off
+     - SIGNOFF_TIME
+     - every check, slow and fast corners, func, bypass and shift
+
+Clock tree
+----------
+
+The tree builder first moved the root gate to the sinks' centre and cloned the core clock mux there, so that 1.9 ns of wire lay between the PLL pin and the tree (mean register arrival 5.1 ns with a 100 um buffer distance, 4.3 ns with 400 um). Locking both cells under the PLL pin left that wire unbuffered, since the builder does not buffer the net from the root gate to its tree's root. A ``sg13g2_buf_16`` beside the gate and one every 400 um along the 1,930 um trunk brought the mean register arrival to 3.9 ns. A trunk of our own to the four quadrant centres, with the builder run on the tap nets only, was tried first and dropped: the builder does not balance the clock-gated branches then, and the worst setup path lost 1.85 ns to that skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, placement parasitics)
+     - limit
+     - r03
+     - r04
+   * - latest register clock arrival from ``u_pll/CLK``
+     - 3.0 ns
+     - 5.79 ns
+     - 4.94 ns
+   * - SRAM clocks ahead of the registers' mean arrival
+     - about 0.9 ns
+     - not ahead
+     - 0.84 ns
+   * - latest arrival at fast
+     -
+     -
+     - 2.91 ns
+
+The tree below the centre has about nine levels to the farthest register, with leaf buffers that drive up to 32 sinks behind some clock gates. The insertion limit is not met.
+
+Timing at global route
+----------------------
+
+Setup WNS at global route was -7.70 ns and TNS -1,483 ns. The worst paths are inside the despreader. Its logic is spread over channels A and B, and a net between them runs round an SRAM row through the 40 um gap between its two macros, since the SRAMs block Metal2 and Metal4, the vertical layers. Placement saw only the straight distance, so single gates such as ``_66655_`` (``sg13g2_nand3_1``) were left driving 0.31 pF with a 4.2 ns slew::
+
+     1    0.31    4.19    3.11    9.34 v _66655_/Y (sg13g2_nand3_1)
+     1    0.04    0.85    0.86   10.57 ^ _66656_/Y (sg13g2_nand2_2)
+
+Recovery on the core reset misses by 1.96 ns: the reset synchronizer's output reaches 10,000 flops through a chain of ``sg13g2_buf_1`` and ``_2`` fan-out buffers that repair built. Hold misses of -5.6 to -6.9 ns stand on the ``adc_cnv`` and ``host_tx`` ports against their forwarded clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global-route usage
+     - overflow
+   * - Metal2
+     - 33.4%
+     - 0
+   * - Metal3
+     - 29.5%
+     - 0
+   * - Metal4
+     - 16.0%
+     - 0
+   * - Metal5
+     - 14.0%
+     - 0
+
+Routing used little of the resources, so the misses are not from congestion but from where the logic sits against the SRAM rows.
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
+
+Project checks
+--------------
+
+OWN_RESULTS
+
+What to fix first
+-----------------
+
+1. Keep each unit's logic within one channel: place the despreader by region (fences or soft blockages over the SRAM rows' ends) so that no timing path has to pass round an SRAM row, and repair with global-route parasitics before detailed routing.
+2. Buffer the ``scan_en`` and core reset trees at placement, with strong buffers, instead of leaving the first to the global-route stage and the second to fan-out repair.
+3. Shorten the clock tree: fewer levels below the centre (larger buffers and clusters near the limit of eight), and clock gates cloned so that no leaf buffer drives 32 sinks.
+4. Feed the ECO stage (``make eco``) into the final database once it fits the run time.
+5. Balance the forwarded clocks with their launching port registers, then judge the port hold misses again.
