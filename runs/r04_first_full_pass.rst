@@ -139,8 +139,11 @@ Sign-off
      - port-register skew 1.09 ns (func) and 3.93 ns (bypass, shift); 64 clock pins over 150 ps at typical
    * - constrained
      - 24 of 26
-     - the lockup latches' crossings have a false path but no bound
-   * - drc, lvs
+     - the lockup latches' crossings had a false path but no bound; after the run they were bounded to one core period, and the early run on the placed database passes
+   * - lvs
+     - pass
+     - every pin and port on its database net, in 35 minutes; the PLL, SRAMs and pad cells are black boxes
+   * - drc
      - DECKS_RESULT
      - DECKS_FIGURES
 
@@ -170,7 +173,7 @@ Project checks
    * - ``make reset-x``
      - pass: no control output unknown after reset, in func (701 core cycles) and bypass (475)
 
-Each check's fault run rejects its bad input (``make check-scan-fault``, ``check-layout-fault``, ``check-insertion-fault``, ``check-em-fault``, ``reset-x-fault``), except where noted above.
+These ran on the same final database and netlist as sign-off, from the make targets named, beside the sign-off run. The SDC change after the run (lockup bounds) made the placed database stale, so the own checks that ``make signoff`` starts after the command were stopped before they rebuilt the flow. Each check's fault run rejects its bad input (``make check-scan-fault``, ``check-layout-fault``, ``check-insertion-fault``, ``check-em-fault``, ``reset-x-fault``), except where noted above.
 
 What to fix first
 -----------------

@@ -94,9 +94,11 @@ set_false_path -hold -from [get_clocks clk_core] -to $core_synchronizers
 
 # SCAN CHAIN CROSSINGS
 # A chain changes clock only through a lockup latch. In this mode scan_en is low, so no flop selects its
-# scan input and the latch paths between the asynchronous clocks carry nothing. The latches exist only
-# once the chains are stitched after global placement.
+# scan input and the latch paths between the asynchronous clocks carry nothing. Like every crossing they
+# are bounded to one core period. The latches exist only once the chains are stitched after global placement.
 set scan_lockups [get_cells -quiet scan_lockup_*]
 if {[llength $scan_lockups] > 0} {
-  set_false_path -from $scan_lockups
+  set_max_delay 8.51 -ignore_clock_latency -from $scan_lockups
+  # No hold relation exists between the clocks on either side of a lockup latch.
+  set_false_path -hold -from $scan_lockups
 }
