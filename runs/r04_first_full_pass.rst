@@ -35,7 +35,7 @@ Where the time went
      - 3.5 min
      - hand-off files, seal ring, fill, stream
    * - sign-off
-     - SIGNOFF_TIME
+     - 86 min (DRC alone 82 min, LVS 35 min)
      - every check, slow and fast corners, func, bypass and shift
 
 Clock tree
@@ -99,6 +99,8 @@ Routing used little of the resources, so the misses are not from congestion but 
 Sign-off
 --------
 
+The verdict was SIGNOFF FAIL. Setup slack from sign-off is -12.48 ns and its worst hold figure -4.33 ns.
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/dochart_arx.toml`` on ``build/flow/final.odb`` and ``final.gds``. Checks that passed apart from a stale pending row (the rows were written before the layout existed) are shown as passed here; the pending list was rewritten after the run.
 
 .. list-table::
@@ -144,8 +146,11 @@ Sign-off
      - pass
      - every pin and port on its database net, in 35 minutes; the PLL, SRAMs and pad cells are black boxes
    * - drc
-     - DECKS_RESULT
-     - DECKS_FIGURES
+     - 3 of 10
+     - 160 fill-to-fill spacing markers on Metal2 to Metal4 (M2Fil.b 148, M3Fil.b 5, M4Fil.b 7) from our fill; 1 TopMetal1 spacing and 272 off-grid TopMetal1, TopMetal2 and TopVia2 shapes on the VDDA and VSSA straps beside the PLL
+   * - goals, record
+     - pass, recorded
+     - the outline goals hold; runs/signoff.csv holds the run's 15 figures
 
 The worst setup path at slow, from sign-off's report, is the one already seen at global route::
 

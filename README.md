@@ -24,7 +24,7 @@ Layout figures come from run r04 (flow at commit `09cc585`, record runs/r04_firs
 | PLL keep-out, VDDA isolation, pad sides, macro orientation | the plan's floorplan | 13 of 13 items pass | r04, `make check-layout` |
 | global-route overflow | 0 | 0 on every layer | r04 |
 | detailed routing and antennas | clean | 0 router violations, 0 antenna violations | r04 |
-| DRC, LVS | clean | DRC_LVS_RESULT | r04 |
+| DRC, LVS | clean | LVS clean; DRC 160 fill spacing markers and 273 shapes on the VDDA and VSSA straps (spacing, off grid) | r04 |
 | static IR drop, VDD, VSS, VDDA, VSSA | at most 3% | not measured: the activity run does not build | r04 |
 | DC electromigration | LEF current limits | not measured: it needs the IR check's current files | |
 
@@ -43,9 +43,11 @@ Open (each stands in signoff/pending with its figure and cause):
 - setup, recovery and hold misses: the despreader's logic is spread over two channels and its nets run round an SRAM row, the core reset and `scan_en` trees are weak, and the clock tree is too deep (insertion 4.94 ns against 3.0 ns);
 - slew, capacitance and fanout limits on the same long nets and on clock-gate leaves;
 - the gate-level benches, power and IR drop: the flattened netlist gives the analog supply pads `assign x = x`, which Verilator rejects, so DC electromigration is not measured either;
-- the lockup latches' crossings in func and bypass have a false path and no bound;
+- the combiner's `admit_ok` registers have no partner in the final netlist, so the comparison with the RTL is incomplete for them, and an unlisted crossing from `en_ready` to the core reset appears in the final netlist;
+- the lockup latches' crossings had a false path and no bound in r04; they are bounded now, which the early run passes, and wait for the next whole run;
 - equivalence of the analog pads' pins, which the layout puts on the VDDA and VSSA supply nets;
-- the signal ports on the bond pads count as wires above Metal5;
+- DRC: fill spacing on Metal2 to Metal4, and off-grid shapes on the VDDA and VSSA straps;
+- the signal ports on the bond pads count as wires above Metal5 (a pending row marked tool);
 - the ECO stage (`make eco`) runs on the routed database but does not yet feed the final one;
 - the cell count, 1.7 times the plan (doc/plan.rst, Size); three mutants survive the bench, none observable at the pins (doc/plan.rst, Verification); the Doppler loop is not compared bit for bit.
 
