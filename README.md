@@ -4,7 +4,7 @@ Dochart-ARX is a full chip in IHP SG13G2: a 16-element spread-spectrum array rec
 
 <img src="runs/r04_route.png" width="320" alt="routed chip, run r04">
 
-The chip is **not signed off**. The first full pass (run r04) went from synthesis with scan to a routed, filled GDS with a seal ring, and `make signoff` ran the sign-off command in func, bypass and shift at the slow and fast corners, then the project's own checks. The verdict was SIGNOFF FAIL: timing, electrical rules and the clock tree miss by a wide margin, and the gate-level benches do not build. Every miss is listed in signoff/pending and in the run record. The RTL is frozen (doc/plan.rst, RTL freeze).
+The chip is **not signed off**. The first full pass (run r04) went from synthesis with scan to a routed, filled GDS with a seal ring, and `make signoff` ran the sign-off command in func, bypass and shift at the slow and fast corners; the project's own checks ran from their make targets on the same final database. The verdict was SIGNOFF FAIL: timing, electrical rules and the clock tree miss by a wide margin, and the gate-level benches do not build. Every miss is listed in signoff/pending and in the run record. The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Closed:
 - the top-level testbench (tb/), eleven runs driving the chip's pins only; bench, coverage (99.2% of lines, 96.9% of branches) and mutants (29 of 30, 18 of 20 in control) pass in sign-off and in CI;
 - constraints for func, bypass and shift (sdc/) and the sign-off configuration (signoff/dochart_arx.toml);
 - the flow from synthesis to GDS (flow/, Makefile): scan insertion and stitching, clock tree with the root locked under the PLL and a buffered trunk, global and detailed routing with antenna repair, fill, seal ring and streaming;
-- the project's own checks, each with a fault run that it rejects: scan shift simulation (`make check-scan`), layout (`make check-layout`), insertion delay (`make check-insertion`), DC electromigration (`make check-em`), floorplan (`make check-floorplan`) and the four-state reset simulation (`make reset-x`).
+- the project's own checks, each with a fault run that it rejected in r04: scan shift simulation (`make check-scan`), layout (`make check-layout`), insertion delay (`make check-insertion`), floorplan (`make check-floorplan`) and the four-state reset simulation (`make reset-x`). The DC electromigration check (`make check-em`) is written but has had no current files to read in r04, so neither it nor its fault run has been judged on this chip.
 
 Open (each stands in signoff/pending with its figure and cause):
 - setup, recovery and hold misses: the despreader's logic is spread over two channels and its nets run round an SRAM row, the core reset and `scan_en` trees are weak, and the clock tree is too deep (insertion 4.94 ns against 3.0 ns);
