@@ -55,6 +55,12 @@ lef = "views/arx_pll.lef"
 lib = { slow = "views/arx_pll_slow.lib", typical = "views/arx_pll_typ.lib", fast = "views/arx_pll_fast.lib" }
 model = ["tb/arx_pll_model.sv"]
 
+# GATE-LEVEL MODELS
+# The kit's Liberty gives the analog pad's pin pad the function "(pad)", from which a gate-level model drives
+# the net from itself and Verilator stops. The pad has no logic function here, so it is modelled by its pins.
+[sim]
+models = ["tb/iopad_analog_model.v"]
+
 # BOARD LOAD ON OUTPUT PADS
 [[timing.macro_pin]]
 name = ["u_pad_adc_sclk*/pad", "u_pad_adc_cnv*/pad", "u_pad_host_tx_*/pad", "u_pad_scan_out*/pad", "u_pad_irq/pad", "u_pad_pll_lock/pad"]
@@ -75,6 +81,13 @@ reason = "Input queue words are written in the RX domain and read by the core on
 scheme = "synchroniser"
 from = ["u_core.u_host_link.u_queue.rd_*", "u_core.u_host_link.core_active"]
 reason = "Core to RX domain: the input queue's Gray read pointer (synthesis may keep a bit on its binary twin) and the core-active flag, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.en_ready"]
+to = ["u_core.u_clock_reset.u_core_reset.*"]
+modes = ["func"]
+reason = "The PLL's EN returns as LOCK, which asserts the core reset at once, since the PLL clock can stop with it. The core reset synchronizer releases the reset on the PLL's clock."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,3 +142,5 @@ max = 2309.58
 # POWER
 [power]
 workload = "test=workload"
+# The PLL draws 3 mA from its 1.2 V VDDA pad, which its Liberty view does not state.
+macro_mw.arx_pll = 3.6

@@ -56,6 +56,22 @@ module adc_converter_model (
       armed[g] = 1;
   endfunction
 
+  // CHECK START
+  // Pin edges before the chip reset has acted come from random start values, so
+  // they are ignored until the bench calls start() with rst_n low.
+  bit started = 0;
+
+  function automatic void start();
+    arm();
+    restarts = 0;
+    frames_seen = 0;
+    started = 1;
+    if (adc_sclk != {4{adc_sclk[0]}})
+      fail($sformatf("adc_sclk groups out of phase (%b)", adc_sclk));
+    if (adc_cnv != {4{adc_cnv[0]}})
+      fail($sformatf("adc_cnv groups out of phase (%b)", adc_cnv));
+  endfunction
+
   initial begin
     errors = 0;
     lines = 0;
@@ -76,7 +92,7 @@ module adc_converter_model (
     assign adc_sdo[4*g +: 4] = sdo;
 
     // SCLK cadence and data
-    always @(posedge adc_sclk[g]) begin
+    always @(posedge adc_sclk[g]) if (started) begin
       if (last_sclk_rise >= 0 && !near($realtime - last_sclk_rise, 4 * core_period)) begin
         sclk_regular = 0;
         if (!armed[g])
@@ -96,11 +112,11 @@ module adc_converter_model (
     end
 
     always @(negedge adc_sclk[g])
-      if (last_sclk_rise >= 0 && !armed[g] && !near($realtime - last_sclk_rise, 2 * core_period))
+      if (started && last_sclk_rise >= 0 && !armed[g] && !near($realtime - last_sclk_rise, 2 * core_period))
         fail($sformatf("adc_sclk[%0d] high for %.3f ns", g, $realtime - last_sclk_rise));
 
     // CNV cadence and frame count
-    always @(posedge adc_cnv[g]) begin
+    always @(posedge adc_cnv[g]) if (started) begin
       if (last_cnv_rise < 0 || !sclk_regular || !near($realtime - last_cnv_rise, 96 * core_period)) begin
         if (!armed[g])
           fail($sformatf("adc_cnv[%0d] rose %.3f ns after its previous rise without a reset",
@@ -127,22 +143,22 @@ module adc_converter_model (
     end
 
     always @(negedge adc_cnv[g])
-      if (!armed[g] && !near($realtime - last_cnv_rise, 16 * core_period))
+      if (started && !armed[g] && !near($realtime - last_cnv_rise, 16 * core_period))
         fail($sformatf("adc_cnv[%0d] high for %.3f ns", g, $realtime - last_cnv_rise));
   end
 
   // GROUPS IN PHASE
   always @(adc_sclk[0]) begin
     #1;
-    if (adc_sclk != {4{adc_sclk[0]}})
+    if (started && adc_sclk != {4{adc_sclk[0]}})
       fail($sformatf("adc_sclk groups out of phase (%b)", adc_sclk));
   end
 
   always @(adc_cnv[0]) begin
     #1;
-    if (adc_cnv != {4{adc_cnv[0]}})
+    if (started && adc_cnv != {4{adc_cnv[0]}})
       fail($sformatf("adc_cnv groups out of phase (%b)", adc_cnv));
-    if (adc_cnv[0])
+    if (started && adc_cnv[0])
       for (int g = 1; g < 4; g++)
         if (frame[g] != frame[0])
           fail($sformatf("group %0d counts frame %0d, group 0 frame %0d", g, frame[g], frame[0]));

@@ -460,7 +460,7 @@ module dochart_arx_tb;
     rst_n = 0;
     #300;
     check_quiet("during the chip reset", 1);
-    u_converters.arm();
+    u_converters.start();
     rst_n = 1;
     released = $realtime;
     powered = 1;
