@@ -32,8 +32,8 @@ PLACE_INPUTS := flow/settings.tcl flow/scan.tcl flow/place.tcl $(FLOW)/3_pdn.odb
 CTS_INPUTS := flow/settings.tcl flow/cts.tcl $(FLOW)/4_place.odb $(SDC) $(VIEWS)
 GRT_INPUTS := flow/settings.tcl flow/grt.tcl $(FLOW)/5_cts.odb $(SDC) $(VIEWS)
 ROUTE_INPUTS := flow/settings.tcl flow/route.tcl $(FLOW)/6_grt.odb $(SDC) $(VIEWS)
-ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(FLOW)/7_route.odb $(SDC) $(VIEWS)
-FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/7_route.odb
+ECO_INPUTS := flow/settings.tcl flow/eco.tcl $(FLOW)/7_route.odb $(FLOW)/7_route.spef $(SDC) $(VIEWS)
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/8_eco.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
 .PHONY: flow synth floorplan pdn place cts grt route eco final picture picture-final check-floorplan check-floorplan-fault clean-flow FORCE
@@ -106,6 +106,9 @@ $(FLOW)/6_grt.odb: $(FLOW)/6_grt.stamp
 $(FLOW)/7_route.odb: $(FLOW)/7_route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW)/7_route.log 2>&1 || { tail -40 $(FLOW)/7_route.log; exit 1; }
 	grep -E "DRT-0199|ANT-000" $(FLOW)/7_route.log | tail -4
+
+$(FLOW)/7_route.spef: $(FLOW)/7_route.odb flow/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(FLOW)/7_route_extract.log 2>&1 || { tail -20 $(FLOW)/7_route_extract.log; exit 1; }
 
 $(FLOW)/8_eco.odb: $(FLOW)/8_eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW)/8_eco.log 2>&1 || { tail -40 $(FLOW)/8_eco.log; exit 1; }

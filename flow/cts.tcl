@@ -67,7 +67,7 @@ estimate_parasitics -placement
 # arrival was 5.1 ns. Balancing loads are left out: the builder finds no layout for its inverter here (CTS-0118).
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 -dont_use_dummy_load -apply_ndr none
+  -distance_between_buffers 400 -balance_levels -dont_use_dummy_load -apply_ndr none
 
 # CLOCK TRUNK
 # The builder leaves the wire from the root gate to the root of its tree, about 1.9 mm from the north-east
@@ -131,6 +131,15 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# SCAN LINKS
+# Hold on the links from each flop to the next flop's scan input is repaired under the functional clocks,
+# which share the tree with the scan clock. scan_en is released from case analysis for that. Its own paths, which
+# every sign-off mode holds constant, and the scan outputs, which shift mode times at the scan clock's period, are
+# cut in the flow only.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_false_path -to [get_ports scan_out*]
 
 # The wrapped cells are held again. repair_clock_nets is not run: it would put a buffer between the PLL pin
 # and the held clock mux (RSZ-3006), and the trunk already buffers the long clock wires.
@@ -240,6 +249,23 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Clock nets above the kit's fanout limit
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks > 8} {
+    puts "clock fanout: [$net getName] driven by $driver has $sinks sinks"
+  }
+}
 
 # Earliest and latest clk_core rise at the given clock pins
 proc report_insertion {label pins corner} {

@@ -144,9 +144,13 @@ proc pin_boxes {inst pin layer} {
 
 # Each strap leaves its pad's inner pin on TopMetal1, turns on TopMetal2 in the band above the PLL
 # and drops on TopMetal1 over the PLL to its Metal3 pin.
+# Strap edges stay on the 5 nm manufacturing grid: centres are rounded to 10 nm and the half width is whole.
+proc on_grid {value} {
+  return [expr {10 * round($value / 10.0)}]
+}
 set half [um [expr {$analog_strap_width / 2.0}]]
 set pll_top [[$pll getBBox] yMax]
-set jog_step [expr {$ring_dbu / 3}]
+set jog_step [on_grid [expr {$ring_dbu / 3}]]
 set jog_y $pll_top
 foreach {net pad pin} {VSSA vssa VSSA VDDA vdda VDDA} {
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
@@ -162,7 +166,14 @@ foreach {net pad pin} {VSSA vssa VSSA VDDA vdda VDDA} {
     }
   }
   lassign $inner px0 py0 px1 py1
-  set pad_x [expr {($px0 + $px1) / 2}]
+  lassign [lindex [pin_boxes $pll $pin Metal3] 0] qx0 qy0 qx1 qy1
+  set pad_x [on_grid [expr {($px0 + $px1) / 2}]]
+  set pin_x [on_grid [expr {($qx0 + $qx1) / 2}]]
+  # A strap whose pad pin spans the PLL pin's column runs straight down, with no jog to leave a notch.
+  if {$pin_x - $half >= $px0 && $pin_x + $half <= $px1} {
+    set pad_x $pin_x
+  }
+
   set stub [list [expr {$pad_x - $half}] [expr {$py1 - [um $analog_stub_length]}] [expr {$pad_x + $half}] $py1]
   layer_rect $wire Metal3 [list $px0 [lindex $stub 1] $px1 $py1]
   layer_rect $wire Metal4 $stub
@@ -171,8 +182,6 @@ foreach {net pad pin} {VSSA vssa VSSA VDDA vdda VDDA} {
   via_array $wire via4Array $stub
   via_array $wire viaTop1Array $stub
 
-  lassign [lindex [pin_boxes $pll $pin Metal3] 0] qx0 qy0 qx1 qy1
-  set pin_x [expr {($qx0 + $qx1) / 2}]
   set landing [list [expr {$pin_x - $half}] $qy0 [expr {$pin_x + $half}] $qy1]
   layer_rect $wire Metal4 $landing
   layer_rect $wire Metal5 $landing
@@ -180,6 +189,10 @@ foreach {net pad pin} {VSSA vssa VSSA VDDA vdda VDDA} {
   via_array $wire via4Array $landing
   via_array $wire viaTop1Array $landing
 
+  if {$pad_x == $pin_x} {
+    layer_rect $wire TopMetal1 [list [expr {$pin_x - $half}] $qy0 [expr {$pin_x + $half}] $py1]
+    continue
+  }
   layer_rect $wire TopMetal1 [list [expr {$pad_x - $half}] [expr {$jog_y - $half}] [expr {$pad_x + $half}] $py1]
   layer_rect $wire TopMetal1 [list [expr {$pin_x - $half}] $qy0 [expr {$pin_x + $half}] [expr {$jog_y + $half}]]
   layer_rect $wire TopMetal2 [list [expr {min($pad_x, $pin_x) - $half}] [expr {$jog_y - $half}] \

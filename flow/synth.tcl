@@ -32,7 +32,8 @@ hierarchy -check -top $top
 setattr -set keep 1 */t:sg13g2_IOPad*
 
 # COARSE
-synth -top $top -booth -run :fine
+# No FSM recoding: each state register keeps its RTL name and encoding, so that netlist and RTL compare register by register.
+synth -top $top -booth -nofsm -run :fine
 synth -top $top -run fine:check -noabc -extra-map +/choices/sklansky.v
 chformal -remove
 delete t:\$print
