@@ -77,6 +77,8 @@ foreach net [[ord::get_db_block] getNets] {
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+# The incremental router needs a global route of its own in this session.
+global_route
 global_route -start_incremental
 
 repair_design
@@ -92,8 +94,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend unchanged $inst
   }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
+# No padding: the antenna diodes of the routing stage abut their neighbours, which a padding check rejects.
+set_placement_padding -global -left 0 -right 0
+if {[catch {detailed_placement} message]} {
+  puts "eco: legalizing around the locked cells failed ($message), so every cell is free to move"
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }

@@ -151,26 +151,28 @@ def nofill(number):
 
 
 filled = collections.Counter()
-tile_cells = set()
 
 
-def fill(name, shapes, steps, room, space, origin=None):
-    """Tile the room with a cell of these shapes. Returns the tile count and the room left.
-
-    Without an origin, the tiles line up in each piece of the room on its own, which packs the
-    gaps between wires more densely than one grid for the whole die.
-    """
+def fill(name, shapes, steps, room, space, shifts=((0, 0),)):
+    """Tile the room with a cell of these shapes, once for each shift of the pattern by a share of its
+    steps. Returns the tile count and the room left, which keeps the space from every tile."""
     cell = layout.create_cell(name)
     for (number, datatype), box in shapes:
         cell.shapes(layout.layer(number, datatype)).insert(db.DBox(*box))
-    left = db.Region()
-    top.fill_region(room, cell.cell_index(), cell.bbox(), db.Vector(um(steps[0]), 0), db.Vector(0, um(steps[1])),
-                    origin, left, db.Vector(um(space), um(space)), None)
+    grid = um(0.005)
+    for share_x, share_y in shifts:
+        origin = db.Point(round(share_x * um(steps[0]) / grid) * grid, round(share_y * um(steps[1]) / grid) * grid)
+        left, unfilled = db.Region(), db.Region()
+        top.fill_region(room, cell.cell_index(), cell.bbox(), db.Vector(um(steps[0]), 0), db.Vector(0, um(steps[1])),
+                        origin, left, db.Vector(um(space), um(space)), unfilled)
+        # The pieces left are disjoint and each one is merged, so the next pass takes them as they are.
+        # Merging them again cost about 2 s a pass on Metal2 of the routed chip.
+        room = left + unfilled
+        room.merged_semantics = False
     count = sum(instance.inst().size() for instance in cell.each_parent_inst())
-    tile_cells.add(cell.cell_index())
     for (number, _), (left_x, bottom, right, top_y) in shapes:
         filled[number] += count * (right - left_x) * (top_y - bottom)
-    return count, left
+    return count, room
 
 
 usable = inside_ring.sized(-um(6.0))
@@ -182,25 +184,30 @@ usable = inside_ring.sized(-um(6.0))
 room = usable - instance_boxes(layout.layer_indexes()).sized(um(1.2)) - instance_boxes([], pads).sized(um(12.0))
 room -= nofill(ACTIV) + nofill(GATPOLY)
 tile = [((ACTIV, FILLER), (0.3, 0.0, 3.7, 3.4)), ((GATPOLY, FILLER), (0.0, 0.3, 4.0, 3.1))]
-count, _ = fill("fill_activ", tile, (5.0, 5.0), room, 0.0, db.Point(0, 0))
+count, _ = fill("fill_activ", tile, (5.0, 5.0), room, 0.0)
 say(f"Activ and GatPoly fill: {count} tiles")
 
 # METAL FILL
 # Tiles keep their distance from the layer's metal (MFil.c, TM1Fil.c, TM2Fil.c) and from each other,
 # the largest first and the smaller ones in what is left. Metal1 and Metal2 lose most room to the
 # cells, the via stacks and the densest routing, so they come closer to the metal and add bars along
-# the routing direction to reach 35% in every window (M1.j, M2.j, M1Fil.h, M2Fil.h).
-# metal: (distance to metal, [(width, height, step in x, step in y), ...]) in um
+# the routing direction, to reach 35% globally and 25% in every window (M1.j, M2.j, M1Fil.h, M2Fil.h).
+# Every pattern stays on one grid for the whole die, because patterns aligned to each piece of room
+# on its own came closer than MFil.b to each other. On Metal1 to Metal5 each pattern is then repeated
+# shifted by half a step in x and in y, which fills most of the gaps that one grid misses. A diagonal
+# shift as well added under 0.2% to Metal2 of the routed chip for about 20 s, so it is left out.
+# metal: (distance to metal, [(width, height, step in x, step in y), ...], shifts) in um and steps
+HALF_STEPS = ((0, 0), (0.5, 0), (0, 0.5))
 METAL_FILL = {
-    "Metal1": (0.5, [(3.6, 3.6, 4.4, 4.4), (4.4, 1.0, 5.0, 1.5), (1.0, 1.0, 1.5, 1.5)]),
-    "Metal2": (0.5, [(3.6, 3.6, 4.4, 4.4), (1.0, 4.4, 1.5, 5.0), (1.0, 1.0, 1.5, 1.5)]),
-    "Metal3": (1.0, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "Metal4": (1.0, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "Metal5": (1.0, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)]),
-    "TopMetal1": (3.1, [(8.0, 8.0, 11.1, 11.1), (5.0, 5.0, 8.1, 8.1)]),
-    "TopMetal2": (3.1, [(8.0, 8.0, 11.1, 11.1), (5.0, 5.0, 8.1, 8.1)]),
+    "Metal1": (0.5, [(3.6, 3.6, 4.4, 4.4), (4.4, 1.0, 5.0, 1.5), (1.0, 1.0, 1.5, 1.5)], HALF_STEPS),
+    "Metal2": (0.5, [(3.6, 3.6, 4.4, 4.4), (1.0, 4.4, 1.5, 5.0), (1.0, 1.0, 1.5, 1.5)], HALF_STEPS),
+    "Metal3": (1.0, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)], HALF_STEPS),
+    "Metal4": (1.0, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)], HALF_STEPS),
+    "Metal5": (1.0, [(3.0, 3.0, 4.2, 4.2), (1.2, 1.2, 2.0, 2.0)], HALF_STEPS),
+    "TopMetal1": (3.1, [(8.0, 8.0, 11.1, 11.1), (5.0, 5.0, 8.1, 8.1)], HALF_STEPS[:1]),
+    "TopMetal2": (3.1, [(8.0, 8.0, 11.1, 11.1), (5.0, 5.0, 8.1, 8.1)], HALF_STEPS[:1]),
 }
-for metal, (distance, tiles) in METAL_FILL.items():
+for metal, (distance, tiles, shifts) in METAL_FILL.items():
     number = METALS[metal]
     layers = [layout.layer(number, DRAWING), layout.layer(number, PIN)]
     drawn = own_shapes(number) + instance_boxes(layers, masters - fillers) + filler_shapes(number)
@@ -208,28 +215,34 @@ for metal, (distance, tiles) in METAL_FILL.items():
     counts = []
     for width, height, *steps in tiles:
         count, room = fill(f"fill_{metal.lower()}_{width:g}x{height:g}", [((number, FILLER), (0, 0, width, height))],
-                           steps, room, distance)
+                           steps, room, distance, shifts)
         counts.append(str(count))
     say(f"{metal} fill: {' + '.join(counts)} tiles")
 
-# MANUFACTURING GRID
-# A tile pattern that lines up in its own piece of room may start off the 5 nm grid. Its steps are on
-# the grid, so moving each array onto it shifts no tile by more than 2.5 nm.
-grid = um(0.005)
-for instance in top.each_inst():
-    if instance.cell_index in tile_cells:
-        array = instance.cell_inst
-        shift = array.trans.disp
-        array.trans = db.Trans(db.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid))
-        instance.cell_inst = array
 
 # DENSITY
-# Fill never overlaps drawn shapes, so its area adds to theirs.
-store = db.DeepShapeStore()
+# Fill never overlaps drawn shapes, so its area adds to theirs. The drawn shapes are merged flat in
+# tiles on four threads, which takes half the time of one hierarchical merge on the routed chip.
+class AreaSum(db.TileOutputReceiver):
+    def __init__(self):
+        self.area = 0
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.area += area
+
+
 area = die.area() * dbu * dbu
 for name, number in ({"Activ": ACTIV, "GatPoly": GATPOLY} | METALS).items():
-    drawn = db.Region(top.begin_shapes_rec(layout.layer(number, DRAWING)), store).area() * dbu * dbu
-    say(f"{name} density {100 * (drawn + filled[number]) / area:.1f}%")
+    drawn = AreaSum()
+    processor = db.TilingProcessor()
+    processor.input("drawn", top.begin_shapes_rec(layout.layer(number, DRAWING)))
+    processor.output("sum", drawn)
+    processor.dbu = dbu
+    processor.tile_size(200, 200)
+    processor.threads = 4
+    processor.queue("_output(sum, drawn.area(_tile.bbox))")
+    processor.execute(f"{name} area")
+    say(f"{name} density {100 * (drawn.area * dbu * dbu + filled[number]) / area:.1f}%")
 
 # WRITE
 options = db.SaveLayoutOptions()

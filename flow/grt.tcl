@@ -121,10 +121,17 @@ global_route -end_incremental -congestion_report_file $build_dir/6_grt_congestio
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 8
-repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_grt_congestion_timing.rpt
+
+# Hold is repaired on placement estimates: on global routes every delay cell reroutes its nets, which took
+# over 15 minutes for the first few hundred of about 2,500 endpoints. Legalizing under the incremental router
+# after that crashed it (signal 11 in addDirtyNet), so the design is routed again as a whole instead.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -congestion_report_file $build_dir/6_grt_congestion_final.rpt
 check_placement -verbose
 
 # REPORTS

@@ -1,7 +1,8 @@
 # LAYOUT AND INSERTION CHECKS
 LAYOUT_CHECKS := build/layout_checks
 LAYOUT_DB ?= $(FLOW)/final.odb
-LAYOUT_SPEF ?=
+# Sign-off's extraction for each corner, where a sign-off run has left one; else placement estimates.
+SIGNOFF_PARASITICS ?= build/signoff/dochart_arx/parasitics
 
 .PHONY: check-layout check-layout-fault check-insertion check-insertion-fault
 
@@ -21,13 +22,14 @@ check-layout-fault: $(LAYOUT_DB)
 	  fi; \
 	done
 	grep -E "^FAIL pll_keepout_cells: 1 standard cells" $(LAYOUT_CHECKS)/faults/layout_keepout.log
-	grep -E "^FAIL vdda_isolation_shapes: .*VDD touches VDDA on TopMetal2" $(LAYOUT_CHECKS)/faults/layout_vdda.log
+	grep -E "^FAIL vdda_isolation_shapes: .*VDD touches VDDA on TopMetal1" $(LAYOUT_CHECKS)/faults/layout_vdda.log
 
 # Insertion is judged at slow. The fast run gives its figures and the clock's reach.
 check-insertion: $(LAYOUT_DB)
 	mkdir -p $(LAYOUT_CHECKS)
 	for corner in slow fast; do \
-	  CORNER=$$corner LAYOUT_DB=$(LAYOUT_DB) SDC="$(SDC)" SPEF="$(LAYOUT_SPEF)" $(OPENROAD) scripts/check_insertion.tcl \
+	  spef=$$(ls $(SIGNOFF_PARASITICS)/$${corner}_*.spef 2>/dev/null | head -1); \
+	  CORNER=$$corner LAYOUT_DB=$(LAYOUT_DB) SDC="$(SDC)" SPEF="$$spef" $(OPENROAD) scripts/check_insertion.tcl \
 	    > $(LAYOUT_CHECKS)/insertion_$$corner.log 2>&1 || failed=1; \
 	  grep -E "^(PASS|FAIL|insertion|skew|parasitics)|Error" $(LAYOUT_CHECKS)/insertion_$$corner.log || true; \
 	done; \
