@@ -265,7 +265,7 @@ Insertion delay
 
 The limit is 3.0 ns at slow from ``u_pll/CLK`` to the registers. The farthest register is about 4 mm Manhattan from the PLL pin in the north-east corner. A buffered trunk costs about 0.1 ns per 200 um segment at slow, so the trunk to the far channel centres takes about 2 ns and the leaf levels the rest.
 
-The tree as built (``flow/cts.tcl``) has three parts. The core clock mux and the root gate are locked in the corridor under the PLL's clock pin, since the tree builder otherwise moves the root gate to the sinks' centre. The wire from the root gate to the root of the builder's tree at the core centre, about 1.9 mm, gets a ``sg13g2_buf_16`` beside the gate and one every 400 um, since the builder leaves it unbuffered. Below the centre the builder makes the tree with clusters of eight sinks and buffers every 400 um, and balances the clock-gated branches. Each SRAM clock pin is then moved up its branch to a net that the clock reaches about 0.9 ns before the registers' mean arrival, through a buffer of its own. The first run of this tree gives a mean register arrival of about 3.9 ns, so the limit is not met yet (runs folder, record r04). A designed trunk to the four quadrant centres, built before the tree builder ran on the tap nets, left the clock-gated branches unbalanced by over 1 ns and was dropped.
+The tree as built (``flow/cts.tcl``, ``flow/grt.tcl``) has three parts. The core clock mux and the root gate are locked in the corridor under the PLL's clock pin, since the tree builder otherwise moves the root gate to the sinks' centre. The wire from the root gate to the root of the builder's tree at the core centre, about 1.9 mm, gets a ``sg13g2_buf_16`` beside the gate and one every 400 um, since the builder leaves it unbuffered. Below the centre the builder makes the tree with clusters of eight sinks and buffers every 400 um, and balances the levels of the clock-gated branches. It hangs small gated nets of 16 or 32 registers on one root buffer, so the global route stage splits them into groups of eight behind buffers of their own. Each SRAM clock pin is then moved up its branch to a net that the clock reaches about 0.9 ns before the registers' mean arrival, through a buffer of its own. The first run of this tree gives a mean register arrival of about 3.9 ns, so the limit is not met yet (runs folder, record r04). On the routed chip the latest register is reached after 6.5 ns at slow, behind a clock gate at a leaf of the main tree whose registers spread over two channels (record r05). A designed trunk to the four quadrant centres, built before the tree builder ran on the tap nets, left the clock-gated branches unbalanced by over 1 ns and was dropped, and so was a clone of every clock gate for each group of eight registers, whose enable nets overflowed global routing.
 
 Combiner loop
 ~~~~~~~~~~~~~
@@ -288,9 +288,9 @@ Scan is inserted by ``flow/scan.tcl`` in the placement stage. Before global plac
    * - item
      - count
    * - scan flops
-     - 10,457
+     - 10,441
    * - chains
-     - 4 (2,614, 2,614, 2,614, 2,615)
+     - 4 (2,610, 2,610, 2,610, 2,611)
    * - lockup latches
      - 2 (core to RX clock, RX to reference clock, both in chain 3)
    * - clock gates on ``scan_en``
@@ -303,7 +303,7 @@ The flops left out are the 46 of the reset and two-flop synchronizers, so that i
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first full pass (runs folder, record r04) called for no RTL change: its misses are in the clock tree, placement and timing repair, and every bench run passes. From here on an RTL change needs a reason from a report, the review table or a failing test, and is recorded with it.
+The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first full pass (runs folder, record r04) called for no RTL change: its misses are in the clock tree, placement and timing repair, and every bench run passes. From here on an RTL change needs a reason from a report, the review table or a failing test, and is recorded with it. Run r05 changed no RTL either. Its bench fix (the converter model now judges the pins only once reset has acted) came from the gate-level runs, and synthesis now keeps each state machine's encoding so that the netlist compares with the RTL register by register.
 
 The outline comes from the frozen netlist at 52% starting utilization: 932,972 um2 of standard cells and 1,834,324 um2 of SRAMs and PLL give a core of 2,307.36 x 2,309.58 um and a die of 3,017.76 x 3,020.22 um. The sign-off configuration holds both as goals.
 
@@ -335,6 +335,20 @@ Every exception has its reason in a comment beside it in ``sdc/``. Those inside 
    * - maximum delay of one core period with no hold check on ``rst_n``, the queue pointers, the queue words and the core-active flag
      - func, bypass, shift
      - the crossing check verifies each synchronizer and the qualified queue words
+
+The clock tree, global route and ECO stages add three settings of their own, which stay out of ``sdc/`` and so out of sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow setting
+     - reason
+   * - ``scan_en`` released from case analysis, with a false path from the port
+     - hold on the links from each flop to the next flop's scan input is repaired under the functional clocks, which share the tree with the scan clock; every sign-off mode holds ``scan_en`` constant, so its own paths are never timed there
+   * - false path to ``scan_out*``
+     - in the functional modes the AND with ``scan_en`` blocks these ports, and shift times them against the 50 ns scan clock; freed, they showed a 7.9 ns miss that repair could not fix and that held up the clock tree stage
+   * - no hold repair into ``clk_core_div4*``, ``adc_sclk*`` and ``host_tx_clk``
+     - with both corners loaded in one session, a divided or forwarded clock takes the slow corner's latency up to its divider at the fast corner too; that showed removal and port hold misses up to 6.5 ns, which sign-off, one corner at a time, does not see, and hold repair put delay cells into the core reset tree for them
 
 .. list-table::
    :header-rows: 1

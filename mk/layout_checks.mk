@@ -46,3 +46,11 @@ check-insertion-fault: $(LAYOUT_DB)
 	fi
 	grep -E "^FAIL insertion_max: .* at u_core\.hist0\.u_cell/A_CLK," $(LAYOUT_CHECKS)/faults/insertion_late.log
 	grep -E "^FAIL sram_early:" $(LAYOUT_CHECKS)/faults/insertion_late.log
+
+# ROUTING DIAGNOSTIC
+# Nets that the router took round a macro, from the routed database before the ECO stage. Judges nothing.
+.PHONY: route-detours
+route-detours: $(FLOW)/7_route.odb
+	mkdir -p $(LAYOUT_CHECKS)
+	$(OPENROAD) -python scripts/route_detours.py $(FLOW)/7_route.odb > $(LAYOUT_CHECKS)/route_detours.log 2>&1
+	grep -E "^(signal|detour|wire)" $(LAYOUT_CHECKS)/route_detours.log | head -20

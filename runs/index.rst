@@ -60,3 +60,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations
      - 55,444 synthesized, 70,049 placed with scan, tree and repair buffers
      - 1.329 routed (59.4% of the core with the SRAMs and PLL)
+   * - r05
+     - GDS and sign-off (repair on global routes, ECO stage); record r05_closure_stages
+     - -2.52 at global route, -4.64 after the ECO; sign-off -6.30
+     - -553.9 at global route, -1,151.1 after the ECO
+     - -0.43 after the ECO; sign-off -0.54 (func), -4.13 (shift inputs)
+     - 0
+     - clean outside the kit's black boxes; LVS clean
+     - 55,178 synthesized
+     - 1.409 routed (61.0% of the core with the SRAMs and PLL)
