@@ -44,7 +44,7 @@ Closed:
 Open (each stands in signoff/pending with its figure and cause):
 - setup, recovery and hold misses, and slew and capacitance limits: nets of the despreader and the resampler cross between channels A and B, and their routed wires run round an SRAM row (up to 0.8 pF) where the ECO stage's resizer cannot buffer them;
 - hold from the `adc_sdo` inputs in shift mode (-4.13 ns at slow) and removal on the link reset in shift (-0.96 ns);
-- the clock tree: 6.49 ns to the latest register against 3.0 ns, gated branches behind leaf clock gates, port registers up to 1.30 ns from the mean in func and 4.33 ns in bypass and shift (the lock status register ahead of the root gate), and 70 clock pins over 150 ps of slew at typical on gated nets that span both channels;
+- the clock tree: 6.49 ns to the latest register against 3.0 ns (an own check, `make check-insertion`; it has no row in signoff/pending, whose rows name only the sign-off command's checks), gated branches behind leaf clock gates, port registers up to 1.30 ns from the mean in func and 4.33 ns in bypass and shift (the lock status register ahead of the root gate), and 70 clock pins over 150 ps of slew at typical on gated nets that span both channels;
 - the analog pads' `pad` pins, which the layout puts on the VDDA and VSSA supply nets and the final netlist leaves out, fail the equivalence and RTL comparisons, and 185 of the combiner's registers stay undecided in the RTL comparison beside that difference;
 - the signal ports on the bond pads count as wires above Metal5 (a pending row marked tool; tried again with signoff 1.6d in r05);
 - the cell count, 1.7 times the plan (doc/plan.rst, Size); three mutants survive the bench, none observable at the pins (doc/plan.rst, Verification); the Doppler loop is not compared bit for bit.
