@@ -54,3 +54,14 @@ route-detours: $(FLOW)/7_route.odb
 	mkdir -p $(LAYOUT_CHECKS)
 	$(OPENROAD) -python scripts/route_detours.py $(FLOW)/7_route.odb > $(LAYOUT_CHECKS)/route_detours.log 2>&1
 	grep -E "^(signal|detour|wire)" $(LAYOUT_CHECKS)/route_detours.log | head -20
+
+# Congestion map of the global routes that detailed routing follows (scripts/congestion_map.py says how
+# demand and capacity are counted). A diagnostic with no limit, like route-detours.
+.PHONY: congestion-map
+CONGESTION_DB ?= $(FLOW)/6_grt.odb
+congestion-map: $(CONGESTION_DB) scripts/congestion_dump.tcl scripts/congestion_map.py
+	mkdir -p $(LAYOUT_CHECKS)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_OUT=$(LAYOUT_CHECKS)/congestion_dump.txt $(OPENROAD) scripts/congestion_dump.tcl \
+	  > $(LAYOUT_CHECKS)/congestion_dump.log 2>&1 || { tail -20 $(LAYOUT_CHECKS)/congestion_dump.log; exit 1; }
+	python3 scripts/congestion_map.py $(LAYOUT_CHECKS)/congestion_dump.txt $(LAYOUT_CHECKS)/congestion_map.png \
+	  $(LAYOUT_CHECKS)/congestion_map.rpt

@@ -228,6 +228,16 @@ Project checks
    * - ``make reset-x`` and its fault run
      - pass; an unreset CNV register is rejected
 
+One make signoff invocation
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran once, as one command, on the same build: every stage's inputs were unchanged, so make rebuilt nothing and went straight to the sign-off command (8 jobs) and the ten own-check steps. It took 166 minutes, beside a flow trial on 6 threads (run r06); DRC ended 9,374 s into the sign-off run. The sign-off command gave::
+
+    SIGNOFF OPEN dochart_arx (not signed off): 23 passed; open: equiv, rtl, routing, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+OPEN means that the six checks fail only within their rows in signoff/pending. Its 16 figures equal those of the first r05 run, so ``runs/signoff.csv`` is unchanged. The own checks gave the same results as above: check-scan, check-layout, check-em and reset-x pass, check-insertion fails at 6.49 ns, and each fault run fails as it must. The target's summary line was ``10 passed, 1 failed``, and it exits non-zero for the failed insertion check.
+
 Where the routed wires go round
 -------------------------------
 
@@ -237,6 +247,25 @@ Where the routed wires go round
       _74985_/Y (sg13g2_o21ai_1)  0.60 pF  slew 8.96 ns  delay 6.42 ns   (net _24768_: 3,029 um routed, 492 um half perimeter)
 
 Without that one net the path would meet its clock with about 3.5 ns to spare.
+
+Congestion map
+--------------
+
+.. image:: r05_congestion.png
+   :width: 640
+   :alt: global-route congestion of r05, vertical layers left, horizontal layers right
+
+``make congestion-map`` (``scripts/congestion_dump.tcl`` and ``scripts/congestion_map.py``) draws the guides of ``build/flow/6_grt.odb``, the global routes that detailed routing follows, against the tracks that the global-route stage's layer adjustments leave: vertical layers (Metal2, Metal4) on the left, horizontal layers (Metal3, Metal5) on the right; dark blue is idle, yellow 0.8, red 1.0 and magenta over 1.0; SRAMs and the PLL are outlined. The map counts a guide on every gcell it covers, so it reads higher than the router, which reported no overflow; it is for finding where demand gathers. From its report (``build/layout_checks/congestion_map.rpt``)::
+
+    Metal2     V   demand 231136  capacity 353512  ratio 0.654
+    Metal4     V   demand 198079  capacity 858530  ratio 0.231
+    vertical: gcells in the core 102720, at or above 0.9 4256, above 1.0 1958, largest ratio 1.44
+      vertical hot spot at (2394.0, 1918.8) um: ratio 1.44
+    Metal3     H   demand 332319  capacity 572353  ratio 0.581
+    Metal5     H   demand 193720  capacity 1475384  ratio 0.131
+    horizontal: gcells in the core 102720, at or above 0.9 3305, above 1.0 1389, largest ratio 1.31
+
+The vertical demand gathers in the east strip beside the double row (x 2,285 to 2,660 um, y 1,600 to 2,000 um) and along the west strip: the nets between channels A and B go round the double row's ends as well as through its 41 um gap. Horizontal demand gathers in the channels either side of the double row. The same map of the second floorplan trial's global routes (151 um gap in the double row) puts the gap itself over 1.0 and raises the gcells over 1.0 from 1,958 to 2,187 vertical and from 1,389 to 2,841 horizontal, so a wider gap alone moves the crowding rather than removing it.
 
 What to fix next
 ----------------

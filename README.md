@@ -4,7 +4,7 @@ Dochart-ARX is a full chip in IHP SG13G2: a 16-element spread-spectrum array rec
 
 <img src="runs/r05_final.png" width="320" alt="routed chip after the ECO stage, run r05">
 
-The chip is **not signed off**. The second full pass (run r05) went from synthesis with scan through timing repair on the global routes, detailed routing and a scripted ECO stage to a filled GDS with a seal ring, and the sign-off command ran whole in func, bypass and shift at every corner (138 minutes on 8 threads). The verdict was SIGNOFF FAIL: DRC and LVS are clean, and the failed checks other than the open rows only named pending rows that nothing fails under any more (gatesim, crossings, power, ir, drc, constrained), which this commit removes. The gate-level benches, power, IR drop and the crossing check now pass, and the worst setup miss halved from r04, but timing, slew and the clock tree still miss. Every miss is listed in signoff/pending and in the run record. The RTL is frozen (doc/plan.rst, RTL freeze).
+The chip is **not signed off**. The second full pass (run r05) went from synthesis with scan through timing repair on the global routes, detailed routing and a scripted ECO stage to a filled GDS with a seal ring, and the sign-off command ran whole in func, bypass and shift at every corner (138 minutes on 8 threads). The verdict was SIGNOFF FAIL: DRC and LVS are clean, and the failed checks other than the open rows only named pending rows that nothing fails under any more (gatesim, crossings, power, ir, drc, constrained), which this commit removes. The gate-level benches, power, IR drop and the crossing check now pass, and the worst setup miss halved from r04, but timing, slew and the clock tree still miss. Every miss is listed in signoff/pending and in the run record. One `make signoff` invocation then ran on the same build (no stage rebuilt) and gave SIGNOFF OPEN: 23 checks pass and the other six fail only within their pending rows; of the own checks it runs, only the insertion delay fails. The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
@@ -39,6 +39,7 @@ Closed:
 - constraints for func, bypass and shift (sdc/) and the sign-off configuration (signoff/dochart_arx.toml), with clean crossing, constraint and exception checks;
 - the flow from synthesis to GDS (flow/, Makefile): scan insertion and stitching, clock tree with the root locked under the PLL and a buffered trunk, repair on the global routes, detailed routing with antenna repair, the ECO stage on the routed database, fill, seal ring and streaming;
 - power and static IR drop on all four supplies, with the PLL's VDDA load;
+- diagnostics for the routes: `make route-detours` (routed nets far longer than their pins' spread) and `make congestion-map` (global-route demand against tracks, drawn as runs/r05_congestion.png);
 - the project's own checks, each with a fault run that it rejected in r05: scan shift simulation (`make check-scan`), layout (`make check-layout`), insertion delay (`make check-insertion`), floorplan (`make check-floorplan`), four-state reset simulation (`make reset-x`) and DC electromigration (`make check-em`).
 
 Open (each stands in signoff/pending with its figure and cause):
