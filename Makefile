@@ -203,13 +203,15 @@ reset-x-fault:
 .PHONY: signoff
 SIGNOFF_OUT := build/signoff/dochart_arx
 SIGNOFF_FLAGS ?=
+# Parallel jobs of the sign-off command; each run record names the count it ran with.
+SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-scan check-scan-fault check-layout check-layout-fault check-insertion check-insertion-fault \
   check-em check-em-fault reset-x reset-x-fault
 
 signoff: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.gds
 	@passed=0; failed=0; \
 	echo "=== signoff run"; \
-	if signoff run signoff/dochart_arx.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
+	if signoff run signoff/dochart_arx.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "=== signoff run FAILED"; fi; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \

@@ -207,7 +207,7 @@ Floorplan
 
 The outline comes from the 52% starting utilization: standard-cell area of the synthesized netlist plus the twelve SRAMs (1.802 mm2) and the PLL (0.032 mm2), over the core area. The first synthesis gave about 0.92 mm2 of cells, so the core is about 2,307 x 2,310 um, and with the pad ring (180 um pad cells, bond pads and the space for a seal ring) the die is about 3,018 x 3,020 um. The flow computes and prints these figures at every run (``flow/floorplan.tcl``); the table in the runs folder names the run that gave them.
 
-SRAMs are horizontal strips with all pins on the bottom edge in Metal2, and they block Metal1 to Metal4. They are placed R0 (pins down) or MX (pins up), never rotated. Vertical routing cannot cross an SRAM row, so every row keeps at least 40 um between its two macros, and the west and east strips carry the rest. From the top of the core:
+SRAMs are horizontal strips with all pins on the bottom edge in Metal2, and they block Metal1 to Metal4. They are placed R0 (pins down) or MX (pins up), never rotated. Vertical routing cannot cross an SRAM row. Each row's west SRAM stands 10 um from the core's west edge and its east SRAM 10 um from the east edge, so that the room between them lines up in every row as one central spine, 695 um wide in the rows of two history banks, which carries the vertical routes and the logic that serves every row. Run r05 started the rows 320 um from the west edge with 40 um between their SRAMs: its nets between channels A and B were routed round the double row of ``hist2`` to ``hist5`` and made its worst paths (runs folder, record r05, Where the routed wires go round). From the top of the core:
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ SRAMs are horizontal strips with all pins on the bottom edge in Metal2, and they
    * - south strip
      - capture for converter groups 2 and 3
 
-The west strip holds capture for groups 0 and 1 and the resampler, and the east strip, below the PLL ring, holds the host link. Every history bank faces a despreader channel, and the despread and weight banks face the combiner channel. The north strip is 280 um deep, so that a 40 um lane runs under the PLL ring for the PLL's own nets. The PLL has a 40 um ring with a hard placement blockage and routing blockages on Metal1 to Metal5, except a corridor on its south side for its own nets.
+The spine is meant for the logic that reaches every history bank, the despreader and the resampler; no region binds the placer to it, and the run records give where each unit lies. Every history bank faces a despreader channel, and the despread and weight banks face the combiner channel. The north strip is 280 um deep, so that a 40 um lane runs under the PLL ring for the PLL's own nets. The PLL has a 40 um ring with a hard placement blockage and routing blockages on Metal1 to Metal5, except a corridor on its south side for its own nets.
 
 Power
 -----
@@ -304,6 +304,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first full pass (runs folder, record r04) called for no RTL change: its misses are in the clock tree, placement and timing repair, and every bench run passes. From here on an RTL change needs a reason from a report, the review table or a failing test, and is recorded with it. Run r05 changed no RTL either. Its bench fix (the converter model now judges the pins only once reset has acted) came from the gate-level runs, and synthesis now keeps each state machine's encoding so that the netlist compares with the RTL register by register.
+
+Run r06 changed the chip top, ``rtl/dochart_arx.sv``, for a report: sign-off's equiv and rtl checks of r05 found the analog pads' ``pad`` pins on the VDDA and VSSA supply nets in the layout but on a signal net in the synthesized netlist and open in the final one. The RTL now leaves those pins and the PLL's ``VDDA`` and ``VSSA`` open, and the power grid stage makes the two supply nets and joins the pins to them. No logic changed.
 
 The outline comes from the frozen netlist at 52% starting utilization: 932,972 um2 of standard cells and 1,834,324 um2 of SRAMs and PLL give a core of 2,307.36 x 2,309.58 um and a die of 3,017.76 x 3,020.22 um. The sign-off configuration holds both as goals.
 

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count 6
 
 # NETLIST
 read_lef $tech_lef
@@ -142,11 +142,16 @@ if {$free_height <= 0} {
 set top [expr {$core_ury - $north_strip_height}]
 foreach row $macro_rows height $row_heights {
   lassign $row orientation west east below
-  set x [expr {$core_llx + $west_strip_width}]
-  foreach name [list $west $east] {
+  foreach name [list $west $east] side {west east} {
     set inst [find_macro $name]
     set master [$inst getMaster]
-    set llx [snap $x $core_llx $site_width]
+    if {$side eq "west"} {
+      set llx [snap [expr {$core_llx + $macro_edge_gap}] $core_llx $site_width]
+    } else {
+      # Rounded down to the site grid, so that the east SRAM keeps at least the edge gap.
+      set east_llx [expr {$core_urx - $macro_edge_gap - [$master getWidth] / double($dbu)}]
+      set llx [expr {$core_llx + floor(($east_llx - $core_llx) / $site_width) * $site_width}]
+    }
     if {$orientation eq "R0"} {
       set lly [snap [expr {$top - $height}] $core_lly $row_height]
     } else {
@@ -154,7 +159,6 @@ foreach row $macro_rows height $row_heights {
     }
     place_macro -macro_name [$inst getName] -location [list $llx $lly] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set x [expr {[[$inst getBBox] xMax] / double($dbu) + $macro_row_gap}]
   }
   if {$below eq "back"} {
     set top [expr {$top - $height - $row_back_gap}]

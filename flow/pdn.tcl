@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count 6
 read_db $build_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
@@ -21,14 +21,13 @@ add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# The analog pads feed the PLL alone, on nets of their own. The netlist already joins each pad to the PLL
-# on a signal net, so that net takes the supply's name before the straps are built on it.
-foreach {pad_net supply_net kind} {vdda VDDA POWER vssa VSSA GROUND} {
-  set net [$block findNet $pad_net]
-  if {$net eq "NULL"} {
-    error "the netlist has no net $pad_net"
+# The analog pads feed the PLL alone, on supply nets of their own. The netlist leaves the pads' pad pins
+# and the PLL's VDDA and VSSA pins open, so the nets are made here before the straps are built on them.
+foreach {supply_net kind} {VDDA POWER VSSA GROUND} {
+  if {[$block findNet $supply_net] ne "NULL"} {
+    error "the netlist already has a net $supply_net"
   }
-  $net rename $supply_net
+  set net [odb::dbNet_create $block $supply_net]
   $net setSigType $kind
   $net setSpecial
 }

@@ -86,8 +86,12 @@ set band_weight [dict create channel_a 1.0 channel_b 1.0 combiner 1.3 south 0.7]
 # The north strip holds the PLL with its ring and a 40 um lane under the ring for the PLL's nets.
 set north_strip_height 280.0
 set row_back_gap 15.12
-set west_strip_width 320.0
-set macro_row_gap 40.32
+# Each row's west SRAM sits against the core's west edge and its east SRAM against the east edge, so that
+# the room between them lines up in every row as one central spine of cells and routes. In r05 the rows
+# started 320 um from the west edge with 40 um between their SRAMs, and the despreader, which reads every
+# history SRAM, was split across the double row between channels A and B: 186 of its nets were routed
+# round that row, up to 3 mm for 0.5 mm of half perimeter, and made the worst setup paths.
+set macro_edge_gap 10.0
 set macro_halo 10.0
 set pll_ring 40.0
 set pll_corridor_width 120.0

@@ -39,8 +39,6 @@ module dochart_arx (
   wire        pll_en;
   wire        pll_clk;
   wire        pll_lock_raw;
-  wire        vdda;
-  wire        vssa;
   wire        ref_clk_pin;
   wire        rst_n_pin;
   wire        test_mode_pin;
@@ -287,11 +285,14 @@ module dochart_arx (
     .pad (ref_clk_pin),
     .p2c (core_ref_clk)
   );
+  // The analog pads' pad pins and the PLL's VDDA and VSSA pins carry the analog supply, which the power
+  // grid builds as the VDDA and VSSA supply nets (flow/pdn.tcl); a signal net here would differ from the
+  // final netlist, which writes no supply net.
   (* keep *) sg13g2_IOPadAnalog u_pad_vssa (
-    .pad (vssa)
+    .pad ()
   );
   (* keep *) sg13g2_IOPadAnalog u_pad_vdda (
-    .pad (vdda)
+    .pad ()
   );
 
   // PLL
@@ -300,8 +301,8 @@ module dochart_arx (
     .EN   (pll_en),
     .LOCK (pll_lock_raw),
     .CLK  (pll_clk),
-    .VDDA (vdda),
-    .VSSA (vssa)
+    .VDDA (),
+    .VSSA ()
   );
 
   // CORE
