@@ -305,7 +305,7 @@ RTL freeze
 
 The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first full pass (runs folder, record r04) called for no RTL change: its misses are in the clock tree, placement and timing repair, and every bench run passes. From here on an RTL change needs a reason from a report, the review table or a failing test, and is recorded with it. Run r05 changed no RTL either. Its bench fix (the converter model now judges the pins only once reset has acted) came from the gate-level runs, and synthesis now keeps each state machine's encoding so that the netlist compares with the RTL register by register.
 
-Run r06 changed the chip top, ``rtl/dochart_arx.sv``, for a report: sign-off's equiv and rtl checks of r05 found the analog pads' ``pad`` pins on the VDDA and VSSA supply nets in the layout but on a signal net in the synthesized netlist and open in the final one. The RTL now leaves those pins and the PLL's ``VDDA`` and ``VSSA`` open, and the power grid stage makes the two supply nets and joins the pins to them. No logic changed.
+Run r06 changed the chip top, ``rtl/dochart_arx.sv``, for a report: sign-off's equiv and rtl checks of r05 found the analog pads' ``pad`` pins on the VDDA and VSSA supply nets in the layout but on a signal net in the synthesized netlist and open in the final one. The RTL now leaves those pins and the PLL's ``VDDA`` and ``VSSA`` open. The floorplan stage makes the two supply nets on the pads' pins before it places the bond pads, so that each net has its bond pad as a block pin, and the power grid stage joins the PLL's pins to them. No logic changed. (In r06 itself the power grid stage made the nets, after the bond pads, which left the analog bond pads unconnected; the record of r06 gives what that broke.)
 
 The outline comes from the frozen netlist at 52% starting utilization: 932,972 um2 of standard cells and 1,834,324 um2 of SRAMs and PLL give a core of 2,307.36 x 2,309.58 um and a die of 3,017.76 x 3,020.22 um. The sign-off configuration holds both as goals.
 

@@ -91,6 +91,22 @@ foreach inst [$block getInsts] {
     lappend pad_cells [$inst getName]
   }
 }
+# The analog pads' pad pins are open in the netlist, which writes no supply net. Each gets its supply net
+# here, so that its bond pad is joined to it and the net has a block pin on the pad; the power grid stage
+# joins the PLL's VDDA and VSSA pins to the same nets.
+foreach {supply_net kind pad} {VDDA POWER vdda VSSA GROUND vssa} {
+  if {[$block findNet $supply_net] ne "NULL"} {
+    error "the netlist already has a net $supply_net"
+  }
+  set pad_term [[$block findInst [pad_instance $pad]] findITerm pad]
+  if {[$pad_term getNet] ne "NULL"} {
+    error "the pad pin of u_pad_$pad is already on net [[$pad_term getNet] getName]"
+  }
+  set net [odb::dbNet_create $block $supply_net]
+  $net setSpecial
+  $net setSigType $kind
+  $pad_term connect $net
+}
 place_bondpad -bond $bondpad_master $pad_cells -offset [list 5.0 [expr {-$bondpad_size}]]
 remove_io_rows
 

@@ -21,15 +21,13 @@ add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# The analog pads feed the PLL alone, on supply nets of their own. The netlist leaves the pads' pad pins
-# and the PLL's VDDA and VSSA pins open, so the nets are made here before the straps are built on them.
+# The analog pads feed the PLL alone, on supply nets of their own, which the floorplan stage made on the
+# pads' pad pins and bond pads.
 foreach {supply_net kind} {VDDA POWER VSSA GROUND} {
-  if {[$block findNet $supply_net] ne "NULL"} {
-    error "the netlist already has a net $supply_net"
+  set net [$block findNet $supply_net]
+  if {$net eq "NULL" || [$net getSigType] ne $kind || [llength [$net getBTerms]] == 0} {
+    error "the floorplan left no $kind net $supply_net with a block pin"
   }
-  set net [odb::dbNet_create $block $supply_net]
-  $net setSigType $kind
-  $net setSpecial
 }
 foreach {net pad pin kind} {VDDA vdda VDDA -power VSSA vssa VSSA -ground} {
   add_global_connection -net $net -inst_pattern "^u_pad_$pad\$" -pin_pattern {^pad$} $kind

@@ -23,12 +23,10 @@ set_output_delay -clock clk_scan -max 20.0 [get_ports scan_out*]
 set_output_delay -clock clk_scan -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# Converter and host pins are idle during shift and are held to the scan clock's budget. The tester drives
-# them on the same timing as scan_in, changing no earlier than 10 ns after the scan clock edge, since the
-# scan clock reaches the registers through the reference pad and the whole tree (about 5 ns at slow).
+# Converter and host pins are idle during shift and are held to the scan clock's budget.
 set functional_inputs [get_ports {test_mode scan_en adc_sdo* host_rx_clk host_rx_valid host_rx_d*}]
 set_input_delay -clock clk_scan -max 20.0 $functional_inputs
-set_input_delay -clock clk_scan -min 10.0 $functional_inputs
+set_input_delay -clock clk_scan -min 0.0 $functional_inputs
 set functional_outputs [get_ports {pll_lock irq adc_sclk* adc_cnv* host_tx_valid host_tx_d*}]
 set_output_delay -clock clk_scan -max 20.0 $functional_outputs
 set_output_delay -clock clk_scan -min 0.0 $functional_outputs
