@@ -69,3 +69,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - clean outside the kit's black boxes; LVS clean
      - 55,178 synthesized
      - 1.409 routed (61.0% of the core with the SRAMs and PLL)
+   * - r06
+     - GDS and make signoff (SRAM rows against the core's edges); record r06_spine
+     - -1.14 at global route, -1.46 after the ECO; sign-off -2.69
+     - -23.3 at global route, -20.8 after the ECO
+     - 0.05 after the ECO; sign-off -1.25 (adc_cnv output), -2.35 (shift)
+     - 0
+     - fill coverage under 25% in 8 windows; LVS shorts on the analog bond pads
+     - 55,176 synthesized
+     - 1.299 routed (59.0% of the core with the SRAMs and PLL)

@@ -1,17 +1,17 @@
 name,figure,value
 dochart_arx,bench_combiner_loop_cycles,341
 dochart_arx,bench_user_chip_cycles,64
-dochart_arx,cell_area_um2,1.4091e+06
+dochart_arx,cell_area_um2,1.2985e+06
 dochart_arx,core_area_um2,5.31367e+06
 dochart_arx,die_area_um2,9.0942e+06
-dochart_arx,excepted_endpoints,2284
+dochart_arx,excepted_endpoints,2288
 dochart_arx,exceptions,30
-dochart_arx,hold_slack_ns,-4.12828
+dochart_arx,hold_slack_ns,-2.35221
 dochart_arx,max_delays_ns,8.51
 dochart_arx,multicycles,10
 dochart_arx,period_ns,42.55
-dochart_arx,power_mw,89.6434
-dochart_arx,setup_slack_ns,-6.29638
-dochart_arx,synth_cells,55178
-dochart_arx,timed_endpoints,96597
-dochart_arx,wire_length_um,5.38332e+06
+dochart_arx,power_mw,86.4911
+dochart_arx,setup_slack_ns,-2.68528
+dochart_arx,synth_cells,55176
+dochart_arx,timed_endpoints,96599
+dochart_arx,wire_length_um,4.60165e+06
