@@ -4,7 +4,7 @@ Dochart-ARX is a full chip in IHP SG13G2: a 16-element spread-spectrum array rec
 
 <img src="runs/r06_final.png" width="320" alt="routed chip after the ECO stage, run r06">
 
-The chip is **not signed off**. The third full pass (run r06, flow at commit `40eb039`) placed each SRAM row against the core's west and east edges, leaving a central spine for the logic that reaches every row, and `make signoff` ran on it whole, in func, bypass and shift at every corner: SIGNOFF FAIL, 17 checks passed. The spine took the routed detours from 186 nets to 8 and the worst setup miss from -6.30 to -2.69 ns, cut slew and capacitance misses to a fifth of their size, and the equivalence and RTL comparisons now pass. Four checks (grid, ir, lvs and the shorts item of routing) failed because r06 joined the analog bond pads to no net; the flow after r06 (commit `8b5c9e6`) makes the VDDA and VSSA nets before placing the bond pads, which gives them their bond pads as block pins again through the power grid stage, but it has not yet been run to sign-off. Every miss is listed in signoff/pending and in the run record runs/r06_spine.rst. The RTL is frozen (doc/plan.rst, RTL freeze); r06 changed only the chip top's supply pins, for sign-off's equiv and rtl reports.
+The chip is **not signed off**. The third full pass (run r06, flow at commit `40eb039`) placed each SRAM row against the core's west and east edges, leaving a central spine for the logic that reaches every row, and `make signoff` ran on it whole, in func, bypass and shift at every corner: SIGNOFF FAIL, 17 checks passed. The spine took the routed detours from 186 nets to 8 and the worst setup miss from -6.30 to -2.69 ns, halved the worst slew (8.54 to 4.49 ns), cut capacitance misses from 86 to 32, and the equivalence and RTL comparisons now pass. Four checks (grid, ir, lvs and the shorts item of routing) failed because r06 joined the analog bond pads to no net; the flow after r06 (commit `8b5c9e6`) makes the VDDA and VSSA nets before placing the bond pads, which gives them their bond pads as block pins again through the power grid stage, but it has not yet been run to sign-off. New in r06 are fill coverage under 25% in 8 DRC windows, one antenna net left by the ECO stage, and a shift-mode hold miss into the link's synchronizer (-2.35 ns). Every miss is listed in signoff/pending and in the run record runs/r06_spine.rst. The RTL is frozen (doc/plan.rst, RTL freeze); r06 changed only the chip top's supply pins, for sign-off's equiv and rtl reports.
 
 ## Targets and results
 
