@@ -32,8 +32,11 @@ PLACE_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/buffer_chains.tcl flow/r
 CTS_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/buffer_chains.tcl flow/cts.tcl $(FLOW)/4_place.odb $(SDC) $(VIEWS)
 GRT_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/grt.tcl $(FLOW)/5_cts.odb $(SDC) $(VIEWS)
 ROUTE_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/route.tcl $(FLOW)/6_grt.odb $(SDC) $(VIEWS)
-ECO_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco.tcl $(FLOW)/7_route.odb $(FLOW)/7_route.spef \
-  $(FLOW)/7_route_signoff/parasitics/slow_1p08V_125C.spef $(FLOW)/7_route_signoff/parasitics/fast_1p32V_m40C.spef $(SDC) $(VIEWS)
+MODE_TIMING := $(foreach mode,func bypass shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+  $(FLOW)/7_route_signoff/timing/$(mode)/$(corner)/sta.tsv))
+ECO_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco.tcl flow/mode_hold.tcl $(FLOW)/7_route.odb $(FLOW)/7_route.spef \
+  $(FLOW)/7_route_signoff/parasitics/slow_1p08V_125C.spef $(FLOW)/7_route_signoff/parasitics/fast_1p32V_m40C.spef \
+  $(MODE_TIMING) $(SDC) $(VIEWS)
 FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/8_eco.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
@@ -118,15 +121,20 @@ ROUTE_VIEW := $(FLOW)/7_route_view
 ROUTE_SIGNOFF := $(FLOW)/7_route_signoff
 ECO_SPEF_SLOW := $(ROUTE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 ECO_SPEF_FAST := $(ROUTE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-export ECO_SPEF_SLOW ECO_SPEF_FAST
+ECO_MODE_TIMING := $(ROUTE_SIGNOFF)/timing
+export ECO_SPEF_SLOW ECO_SPEF_FAST ECO_MODE_TIMING
 
-$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(FLOW)/7_route.odb $(FLOW)/1_synth.v
+# Its per-endpoint hold and removal slack in every mode and corner (sta.tsv) guides the ECO's hold repair of the
+# modes that the flow's session does not hold (flow/mode_hold.tcl).
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(MODE_TIMING) &: $(FLOW)/7_route.odb $(FLOW)/1_synth.v \
+  signoff/dochart_arx.toml sdc/func.sdc sdc/bypass.sdc sdc/shift.sdc sdc/common_functional.sdc sdc/common_margins.sdc
 	mkdir -p $(ROUTE_VIEW)
 	ln -sfn ../7_route.odb $(ROUTE_VIEW)/final.odb
 	ln -sfn ../1_synth.v $(ROUTE_VIEW)/1_synth.v
 	signoff run signoff/dochart_arx.toml --only timing -D flow=$(abspath $(ROUTE_VIEW)) --out $(ROUTE_SIGNOFF) \
 	  -j $(SIGNOFF_JOBS) > $(FLOW)/7_route_signoff.log 2>&1 || true
-	test -s $(ECO_SPEF_SLOW) && test -s $(ECO_SPEF_FAST) || { tail -20 $(FLOW)/7_route_signoff.log; exit 1; }
+	for f in $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(MODE_TIMING); do \
+	  test -s $$f || { tail -20 $(FLOW)/7_route_signoff.log; echo "missing $$f"; exit 1; }; done
 
 $(FLOW)/8_eco.odb: $(FLOW)/8_eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW)/8_eco.log 2>&1 || { tail -40 $(FLOW)/8_eco.log; exit 1; }
@@ -223,7 +231,7 @@ SIGNOFF_OUT := build/signoff/dochart_arx
 SIGNOFF_FLAGS ?=
 # Parallel jobs of the sign-off command; each run record names the count it ran with.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := check-scan check-scan-fault check-layout check-layout-fault check-insertion check-insertion-fault \
+OWN_CHECKS := check-scan check-scan-fault check-shift-capture check-shift-capture-fault check-layout check-layout-fault check-insertion check-insertion-fault \
   check-em check-em-fault reset-x reset-x-fault
 
 signoff: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.gds

@@ -266,6 +266,8 @@ Scan
      - input delay 20 ns max, 10 ns min, against ``ref_clk``
    * - ``scan_out`` timing
      - output delay 20 ns max, 0 ns min
+   * - other inputs
+     - ``adc_sdo``, ``host_rx_clk``, ``host_rx_valid`` and ``host_rx_d`` held low for the whole shift
    * - flops left out
      - 52: the 46 of the reset and two-flop synchronizers, and the six host port registers
 
@@ -273,7 +275,9 @@ A full load takes 2,611 shift cycles, 130.6 us at 20 MHz. ``scan_out`` is held l
 
 Every sign-off mode holds ``scan_en`` constant, so the paths from ``scan_en`` are not timed, and there is no figure for how close to a ``ref_clk`` edge it may change. We have generated no test patterns and have not simulated capture.
 
-``make check-scan`` shifts 0011 and 1010 through every chain of the r06 netlist and passes. It simulates without delays. Timing of the shift comes from sign-off alone, and r07a left hold misses in shift: -4.28 ns at slow from ``adc_sdo`` into the capture registers' D pins and from the RX domain into the core (292 endpoints), and a removal miss of -1.15 ns on the link reset.
+``make check-scan`` shifts 0011 and 1010 through every chain of the r06 netlist and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
+
+The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but the following, which the ECO stage now repairs with delay cells: the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns).
 
 What was checked and what was not
 ---------------------------------

@@ -91,6 +91,14 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 4
+# Hold and removal that sign-off reads in bypass and shift, and into the forwarded and divided clocks of func,
+# which this session does not judge (flow/mode_hold.tcl), before the session's own hold repair.
+source flow/mode_hold.tcl
+if {[info exists ::env(ECO_MODE_TIMING)]} {
+  mode_hold_repair $::env(ECO_MODE_TIMING)
+} else {
+  mode_hold_repair $build_dir/7_route_signoff/timing
+}
 repair_timing -hold -hold_margin 0.05
 
 set unchanged {}

@@ -27,9 +27,26 @@ set_output_delay -clock clk_scan -min 0.0 [get_ports scan_out*]
 set functional_inputs [get_ports {test_mode scan_en adc_sdo* host_rx_clk host_rx_valid host_rx_d*}]
 set_input_delay -clock clk_scan -max 20.0 $functional_inputs
 set_input_delay -clock clk_scan -min 0.0 $functional_inputs
+# The tester holds the converter data and host link inputs low for the whole shift. Each converter data pad
+# reaches its capture register's D pin through the pad alone, 4.7 ns ahead of the clock tree's insertion delay.
+set_case_analysis 0 [get_ports {adc_sdo* host_rx_clk host_rx_valid host_rx_d*}]
 set functional_outputs [get_ports {pll_lock irq adc_sclk* adc_cnv* host_tx_valid host_tx_d*}]
 set_output_delay -clock clk_scan -max 20.0 $functional_outputs
 set_output_delay -clock clk_scan -min 0.0 $functional_outputs
+
+# SCAN FLOP DATA PINS AND CLOCK GATE ENABLES
+# With scan_en at 1 every scan flop stores its scan input (SCD), so what reaches its functional D pin in a shift
+# cycle is never stored, and every clock gate passes the clock whatever its GATE pin holds, since its SCE pin is
+# at 1. The kit's Liberty puts no condition on SCE in those pins' hold checks, so the timer checks them all the
+# same. Under the one scan clock the RX domain's short tree against the core's tree of about 4.7 ns read up to
+# 2.35 ns of hold miss at slow on 292 such D pins in run r07a. Hold from registers to those pins is therefore
+# not timed in shift. make check-shift-capture proves on the final netlist, under this mode's case analysis,
+# that SCE is at 1 on every cell whose pin this names; ports, scan inputs (SCD), synchronizers, resets and
+# outputs keep their checks.
+set scan_capture_pins [concat \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"] \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == GATE"]]
+set_false_path -hold -from [all_registers] -to $scan_capture_pins
 
 # CHIP RESET
 # rst_n is asynchronous and reaches only reset synchronizers and the lock synchronizer, so it has no input
