@@ -14,6 +14,9 @@ BUILD_TIMEOUT = 3600
 RUN_TIMEOUT = 2 * 3600
 SCAN_PERIOD_NS = 50.0
 BENCH_PERIOD_NS = 8.51
+# Bench scopes above and beside the chip, left out of the trace, with the levels each rule covers
+BENCH_SCOPES = {"bypass": [("bench_activity_top", 1), ("bench_activity_top.bench", 1), ("bench_activity_top.bench.u_*", 0)],
+                "shift": [("shift_activity_tb", 1)]}
 
 
 def fail(text):
@@ -112,13 +115,21 @@ def main():
 
     # A reset that is already asserted when the run starts makes no edge, so every flip-flop with an
     # asynchronous set or reset is also triggered once by a power-on pulse at 1 ns, which applies the reset or
-    # takes the data input.
+    # takes the data input. Only the pins of a cell are traced, since the power analysis reads pins and the
+    # cell's inner nets would double the trace.
     def power_on(match):
         body = match[0]
-        if "posedge power_on" not in body:
+        if re.match(r"module \w+\(\);", body):
             return body
-        header = body.index(";\n") + 2
-        return body[:header] + "  reg power_on = 1'b0;\n  initial #1 power_on = 1'b1;\n" + body[header:]
+        ports = list(re.finditer(r"^  (?:input|output|inout) (?:\[[^]]*\] )?(\S+);\n  wire (?:\[[^]]*\] )?\1;\n",
+                                 body, re.M))
+        if not ports:
+            fail(f"{kit_cells}: no pins found in {body.split('(', 1)[0]}")
+        inner = ports[-1].end()
+        pulse = "  reg power_on = 1'b0;\n  initial #1 power_on = 1'b1;\n" if "posedge power_on" in body else ""
+        end = body.rindex("endmodule")
+        return body[:inner] + "  /*verilator tracing_off*/\n" + pulse + body[inner:end] + \
+            "  /*verilator tracing_on*/\n" + body[end:]
     text, count = re.subn(r"always @\((posedge CLK(?:, posedge \w+)+)\)", r"always @(\1, posedge power_on)",
                           kit_cells.read_text())
     if not count:
@@ -136,15 +147,23 @@ def main():
     hollow = args.out / "hollow_cells.v"
     hollow.write_text("".join(f"module {master} ();\nendmodule\n" for master in sorted(masters - known - connected)))
 
+    # TRACE SCOPE
+    # Only the chip is traced, since the power analysis reads nothing of the bench's own signals and models.
+    trace_rules = args.out / "trace.vlt"
+    trace_rules.write_text("`verilator_config\n" + "".join(
+        f'tracing_off -scope "{scope}" -levels {levels}\n' for scope, levels in BENCH_SCOPES[args.run]))
+
     # BUILD
-    # The generated code is large and the runs are short, so the C++ is built without optimization. Most
-    # cells and nets of the netlist are named with a leading underscore, which Verilator leaves out of a trace
-    # unless told otherwise.
+    # The model's hot code and the runtime are optimized, since a run at -O0 went at about 0.1 us of the
+    # bypass run per second. Code that runs once (trace declarations, initial blocks) is left
+    # unoptimized to keep the build short. Most cells and nets of the netlist are named with a leading
+    # underscore, which Verilator leaves out of a trace unless told otherwise.
     binary = args.out / "obj" / f"V{top}"
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", top, "-Mdir", str(args.out / "obj"),
                "--build-jobs", str(args.jobs), "--x-assign", "unique", "--x-initial", "unique",
-               "-CFLAGS", "-O0", "+define+FUNCTIONAL",
+               "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O2", "-MAKEFLAGS", "OPT_SLOW=-O0",
+               "+define+FUNCTIONAL", str(trace_rules),
                *map(str, [kit_cells, hollow, *sram, *models, args.netlist, *bench])]
     with open(args.out / "verilator.log", "w") as log:
         try:
@@ -166,7 +185,9 @@ def main():
                                      "+verilator+rand+reset+2", "+verilator+seed+1"],
                                     stdout=log, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT, cwd=REPO)
         except subprocess.TimeoutExpired:
-            fail(f"the {args.run} run took longer than {RUN_TIMEOUT} s")
+            reached = re.findall(r"^activity at (.*)$", run_log.read_text(), re.M)
+            fail(f"the {args.run} run took longer than {RUN_TIMEOUT} s"
+                 f"{f', last at {reached[-1]}' if reached else ''}, see {run_log}")
     text = run_log.read_text()
     if result.returncode != 0 or done not in text or "BENCH FAIL" in text:
         fail(f"the {args.run} run did not finish with '{done}', see {run_log}")

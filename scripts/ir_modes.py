@@ -40,7 +40,7 @@ def read_source(path):
     for line in path.read_text().splitlines():
         key, _, value = line.partition("\t")
         fields[key] = value
-    for key in ("run", "bench", "netlist", "duration_ps", "activity"):
+    for key in ("run", "bench", "netlist", "period_ns", "duration_ps", "activity"):
         if key not in fields:
             stop(f"{path} gives no {key}")
     return fields
@@ -106,7 +106,10 @@ def main():
     saif = Path(source["activity"])
     if not saif.is_file():
         stop(f"no activity for {args.mode}: {saif} is missing")
-    print(f"activity source: {source['bench']}, {int(source['duration_ps']) / 1e6:.1f} us, {saif}")
+    duration_ps = int(source["duration_ps"])
+    cycles = duration_ps / (1e3 * float(source["period_ns"]))
+    print(f"activity source: {source['bench']}, {duration_ps / 1e6:.1f} us ({cycles:.0f} cycles of "
+          f"{source['period_ns']} ns), {saif}")
 
     args.out.mkdir(parents=True, exist_ok=True)
     if not args.judge_only:

@@ -15,4 +15,12 @@ module bench_activity_top;
     $dumpvars(0, bench.dut);
   end
 
+  // PROGRESS
+  // The simulator's output is buffered, so each line is flushed to show how far a long run got.
+  initial forever begin
+    #100us;
+    $display("activity at %t", $realtime);
+    $fflush;
+  end
+
 endmodule
