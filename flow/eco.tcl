@@ -89,8 +89,14 @@ set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 global_route
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes 4
+# No repair_design here. Sign-off's electrical check of the routed database is the reference, and it finds no
+# slew, capacitance or fanout miss, whereas the resizer counts the router's antenna diodes among a net's loads.
+# In run r08 it buffered 13 such nets with sg13g2_buf_1, two of them on a clock gate's enable, and the setup
+# repair, which has no parasitics for nets made in this session, read -0.32 ns where sign-off read -1.44 ns.
+# For the same reason setup is repaired by sizing and pin swaps alone, which keep every net that sign-off's
+# extraction covers; without repair_design its buffering also stopped on a net that the router had given an
+# antenna diode after global route (RSZ-0074), and so did its buffer removal.
+repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Hold and removal that sign-off reads in bypass and shift, and into the forwarded and divided clocks of func,
 # which this session does not judge (flow/mode_hold.tcl), before the session's own hold repair.
 source flow/mode_hold.tcl

@@ -105,7 +105,7 @@ proc mode_hold_arc_delay {inst corner} {
   return [tcl::mathfunc::min {*}$delays]
 }
 
-# One delay cell between a load pin and its net, placed on the load's cell; the ECO stage legalizes it and
+# One delay cell between a load pin and its net, placed at the pin; the ECO stage legalizes it and
 # connects its supplies. insert_buffer is not used: it crashed in the detailed placer's legalization here.
 proc mode_hold_insert {load_iterm name x y} {
   global mode_hold_cell
@@ -139,8 +139,12 @@ proc mode_hold_repair {timing_dir} {
     if {$load_iterm eq "NULL"} {
       error "mode hold: no database pin for $load_name"
     }
-    set inst [$load_iterm getInst]
-    lassign [$inst getLocation] x y
+    # The chain stands at the pin itself: at an SRAM's origin it left up to 1.68 ns of slew on the wire to
+    # the data pins (run r08b).
+    lassign [$load_iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$load_iterm getInst] getLocation] x y
+    }
     set first [mode_hold_insert $load_iterm mode_hold_${chains}_0 $x $y]
     set first_name [$first getName]
     set d_slow [mode_hold_arc_delay $first_name slow]
