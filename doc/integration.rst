@@ -3,7 +3,7 @@ Dochart-ARX integration notes
 
 Dochart-ARX is a flat IHP SG13G2 chip with 68 pads. A PLL hard macro (``arx_pll``) multiplies a 23.5 MHz board reference by five to give the 117.5 MHz core clock. The core reads sixteen SAR converters in four groups of four and talks to a host over two 4-bit links. These notes cover what a board and a chip integrator need beyond the interface note, which defines the pins, protocols and resets and binds wherever the two differ. Pad places and cells are in the Dochart-ARX pinout.
 
-Measured figures name the run that produced them. The last full run is r07a (r06's design, flow at commit ``40eb039``, with the analog supply nets of commit ``8b5c9e6``; runs folder, record r07). The chip is **not signed off**: r07a ended SIGNOFF FAIL, and the open items stand in the README (Status) and in the sign-off pending list.
+Measured figures name the run that produced them. The last full run is r08 (runs folder, record r08), the first of the flow with the second clock tree, the reset tree and the ECO on sign-off's own parasitics. The chip is **not signed off**: r08 ended SIGNOFF FAIL, and the open items stand in the README (Status) and in the sign-off pending list.
 
 Reference clock
 ---------------
@@ -64,7 +64,7 @@ SDO is sampled one SCLK period after the edge that launched it (a multicycle of 
 
 The kit's Liberty limits the 16 mA output pad to 2.1 pF at slow. The sign-off configuration holds the output pads to the range of their delay tables instead, since every output drives 10 pF (design review, R9).
 
-Runs r06 and r07a left two open items at this port. The output hold of ``adc_cnv`` is -1.25 ns at slow, -0.96 ns at typical and -0.75 ns at fast, in func and bypass, and the skew of the port registers is 0.52 ns in func, with the ``adc_cnv`` registers early. CNV changes only two core cycles after a rising SCLK edge, so the hold miss is the timer pairing the wrong edges; the constraints since run r07a say so by a multicycle path, which has not yet been signed off.
+CNV changes only two core cycles after a rising SCLK edge, and the constraints say so by a multicycle path whose bench check covers both CNV edges. Runs r06 and r07a, timed without it, read an output hold miss of -1.25 ns at slow on ``adc_cnv``. In r08 the output hold of every converter pin is met in every mode and corner, and so is the skew of the port registers.
 
 Host link
 ---------
@@ -95,7 +95,7 @@ Both directions carry 4-bit nibbles framed by a valid pin (interface note, Host 
      - output delay 17.02 ns max, 0 ns min
      - a status pin, synchronous to the reference
 
-Data on the transmit side changes after a rising edge of ``host_tx_clk`` and is taken by the host at the next one. Run r07a left an output hold miss on ``host_tx_d`` of -0.16 ns at slow to -0.32 ns at fast against ``host_tx_clk`` at the pins (runs folder, record r07), so a host must not count on hold at its own input from these pins until that is closed.
+Data on the transmit side changes after a rising edge of ``host_tx_clk`` and is taken by the host at the next one. Run r07a left an output hold miss on ``host_tx_d`` of -0.16 ns at slow to -0.32 ns at fast against ``host_tx_clk`` at the pins. In r08 the ECO stage put delay cells ahead of those pads, and the worst output hold is +0.05 ns at fast (``host_tx_d[0]``).
 
 Supplies, pads and power
 ------------------------
@@ -149,24 +149,50 @@ Static IR drop, against the specification's 3% (36 mV) on each net:
    :header-rows: 1
 
    * - net
+     - r08
      - r07a
-     - r05
    * - VDD
+     - 0.66 mV (0.06%)
      - 0.56 mV
-     - 1.08 mV
    * - VSS
+     - 0.98 mV (0.08%)
      - 1.56 mV
-     - 1.09 mV
    * - VDDA
-     - 4.10 mV
+     - 4.10 mV (0.34%)
      - 4.10 mV
    * - VSSA
-     - 5.36 mV
+     - 5.36 mV (0.45%)
      - 5.36 mV
 
 The drop is sign-off's figure for the on-die grid, fed from the nets' block pins. The package, bond wires and the pads' own current are outside it. In r06 the analog bond pads were joined to no net, so sign-off had no block pin to feed VDDA and VSSA from. The flow since commit ``8b5c9e6`` makes the two nets before the bond pads are placed, and in r07a each is fed from its bond pad.
 
-DC electromigration passed in r07a, with the worst segment at 0.242 of the LEF's limit (VDDA, Metal3), VSS at 0.228 and VDD at 0.210 (Metal1). In shift (20 MHz through all four chains, r06's database, ``make power-mode-shift``) VDD dropped 0.77 mV and VSS 2.18 mV; bypass has no figure yet.
+DC electromigration passed in r07a, with the worst segment at 0.242 of the LEF's limit (VDDA, Metal3), VSS at 0.228 and VDD at 0.210 (Metal1). The other two modes come from ``make power-modes`` (typical corner, r07a's database). Shift takes the activity of a 20 MHz shift through all four chains and bypass that of the bench's whole bypass run on the final netlist (1,124 us, 62.5 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bypass drop
+     - bypass worst EM ratio
+     - shift drop
+   * - VDD
+     - 2.37 mV (0.20%)
+     - 0.173 (Metal1)
+     - 0.77 mV (0.06%)
+   * - VSS
+     - 12.34 mV (1.03%)
+     - 0.230 (Metal1)
+     - 2.18 mV (0.18%)
+   * - VDDA
+     - 2.43 mV (0.20%)
+     - 0.192 (Metal3)
+     - 2.43 mV (0.20%)
+   * - VSSA
+     - 2.83 mV (0.24%)
+     - 0.060 (TopVia1)
+     - 2.83 mV (0.24%)
+
+The worst VSS node in both modes is on one filler cell (``FILLER_379_3109``), about five times the VDD figure while the mean VSS drop is 0.047 mV; it passes, and its cause has not been looked into.
 
 PLL placement, keep-out and VDDA
 --------------------------------
@@ -244,7 +270,7 @@ Test modes
 
 With ``test_mode`` at 1 the PLL's ``EN`` is held low and ``pll_lock`` stays low, the root gate is forced open, and every reset comes from ``rst_n`` alone (the packet reset, the link reset and the lock hold are masked).
 
-Bypass runs the chip without the PLL, for bring-up and for scan capture. The board drives the core clock itself on ``ref_clk`` at 8.51 ns, so every core-domain output changes after a rising ``ref_clk`` edge. Bypass is timed like func at that period, and r06 left the same setup miss in both (-2.69 ns at slow on resampler and despreader nets). Bypass also has a hold miss from ``scan_in[3]`` (-0.05 ns at slow, -0.25 ns at fast) and a port-register skew of 3.72 ns, from the lock status register on the reference clock (run r07a).
+Bypass runs the chip without the PLL, for bring-up and for scan capture. The board drives the core clock itself on ``ref_clk`` at 8.51 ns, so every core-domain output changes after a rising ``ref_clk`` edge. Bypass is timed like func at that period, and r08 leaves the same setup miss in both (-1.44 ns at slow). Hold, the ``scan_in[3]`` link and the port-register skew, which r07a missed in bypass, pass in r08.
 
 Scan
 ~~~~
@@ -275,46 +301,46 @@ A full load takes 2,611 shift cycles, 130.6 us at 20 MHz. ``scan_out`` is held l
 
 Every sign-off mode holds ``scan_en`` constant, so the paths from ``scan_en`` are not timed, and there is no figure for how close to a ``ref_clk`` edge it may change. We have generated no test patterns and have not simulated capture.
 
-``make check-scan`` shifts 0011 and 1010 through every chain of the r06 netlist and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
+``make check-scan`` shifts 0011 and 1010 through every chain of the r08 netlist and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
 
-The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but the following, which the ECO stage now repairs with delay cells: the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns).
+The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 the ECO stage repaired those with delay cells, and shift hold passes at every corner.
 
 What was checked and what was not
 ---------------------------------
 
-``make signoff`` ran on r07a in func, bypass and shift at the slow, typical and fast corners (runs folder, record r07). Its results in short:
+``make signoff`` ran on r08 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r08). Its results in short:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r07a
-   * - bench on RTL and netlists, coverage, mutants, crossings, unconstrained endpoints, exceptions
+     - r08
+   * - bench on RTL and netlists, coverage, mutants, crossings, equivalence, unconstrained endpoints, exceptions, constraints (sdc)
      - pass
-   * - equivalence and comparison with the RTL
-     - pass, with 185 of 34,986 compare points of the RTL comparison resting on 20,000 random cycles (the verdict counts both as failed only because their pending rows, now removed, had nothing left to cover)
-   * - constraints (sdc)
-     - pass
-   * - setup and hold, extracted parasitics and 5% OCV
-     - fail (setup -2.69 ns; hold misses above, and in shift -4.28 ns from ``adc_sdo``)
+   * - setup, extracted parasitics and 5% OCV
+     - fail, -1.44 ns at slow in func and bypass (148 endpoints, mostly clock gating checks)
+   * - hold and removal, every mode and corner
+     - pass, worst +0.05 ns
    * - slew and capacitance
-     - fail, 380 and 32 pins at slow
+     - fail, 26 SRAM data pins over the slew limit at slow, from the ECO stage's hold chains
+   * - port-register skew; clock-pin slew at typical
+     - pass; fail, 7 pins over 150 ps (worst 300 ps)
    * - power grid, IR drop
      - pass on all four nets
-   * - DRC
-     - fail, Metal2 to Metal4 fill coverage in 8 windows
+   * - DRC, with fill
+     - pass (the check's verdict reads fail only on a pending row left from r07a)
    * - LVS
      - pass
    * - antennas
-     - one net over the ratio after the ECO stage
+     - pass (as for DRC, the verdict reads fail on a stale pending row)
    * - insertion delay (``make check-insertion``)
-     - 4.59 ns against 3.0 ns at slow
+     - 3.18 ns against 3.0 ns at slow
    * - keep-out, VDDA isolation, pad sides, macro orientation (``make check-layout``)
      - pass
-   * - scan shift simulation (``make check-scan``), four-state reset simulation (``make reset-x``)
+   * - scan shift simulation (``make check-scan``), shift exception proof (``make check-shift-capture``), four-state reset simulation (``make reset-x``)
      - pass
    * - DC electromigration (``make check-em``)
-     - pass
+     - pass, worst 0.242 of the limit
 
 Not checked, or resting on models:
 

@@ -97,11 +97,11 @@ Every run that decided something has a record beside this table. Slack is at the
      - 55,176 synthesized
      - 1.299 routed (59.0% of the core with the SRAMs and PLL)
    * - r08
-     - global route (clock gate taps, balanced reference and port registers, CNV exception); record r07_estimates_and_clock
-     - -0.14 after the tree, -0.74 at global route (fitted RC)
-     - -23.6 at global route
-     - -0.13 at global route
+     - make signoff on the routed database after the ECO stage (second clock tree, reset tree, ECO on sign-off's parasitics, hold of every mode); record r08_routed_signoff (global route in r07_estimates_and_clock)
+     - sign-off -1.44 (before the ECO -0.82; -0.74 at global route)
+     - sign-off -62.8 (148 endpoints)
+     - sign-off met in every mode and corner (worst +0.05 at fast)
      - 0
-     - not run
+     - 0 router violations, 0 antenna violations; DRC clean with fill; LVS clean
      - 55,176 synthesized
-     - not routed
+     - 1.325 routed (59.5% of the core with the SRAMs and PLL)
