@@ -1,7 +1,7 @@
 Run r08: the second clock tree routed, the ECO on sign-off's parasitics, and sign-off
 ===================================================================================
 
-Run r08 is the flow of commit ``feda71a`` up to global route (record r07_estimates_and_clock, last section), then detailed route with the same flow, and the ECO stage of commit ``23b4686``, which adds the hold repair of every mode (``flow/mode_hold.tcl``). GDS came from the fill of commit ``dce59b7``. Every flow stage ran on 6 threads. The sign-off run used the configuration of commit ``fbfbecf``.
+Run r08 is the flow of commit ``6a46dab`` from synthesis to detailed route (its stages to global route are recorded in r07_estimates_and_clock, last section), and the ECO stage of commit ``23b4686``, which adds the hold repair of every mode (``flow/mode_hold.tcl``). GDS came from the fill of commit ``dce59b7``. Every flow stage ran on 6 threads. The sign-off run used the configuration of commit ``fbfbecf``.
 
 The sign-off run was started by ``make -n signoff``, not by ``make signoff``: make runs a recipe that calls ``$(MAKE)`` even under ``-n``, and the sign-off recipe does. Nothing was rebuilt, since the other recipes were only printed, so the run read the final database and GDS of the flow as listed above. It ran with the default 8 jobs and without ``--record``, so runs/signoff.csv still holds r07a's figures, and its console output went to a pipe that had closed. The figures below are taken from its folder (``build/signoff/dochart_arx``, report.json and the per-check reports). The project's own checks, which the recipe runs after the sign-off command, were run by the same loop from a script of their own.
 

@@ -4,7 +4,7 @@ Dochart-ARX is a full chip in IHP SG13G2: a 16-element spread-spectrum array rec
 
 <img src="runs/r08_final.png" width="320" alt="routed chip after the ECO stage, run r08">
 
-The chip is **not signed off**. The last whole sign-off run is r08 (flow of commits `feda71a` to `23b4686`, sign-off configuration at `fbfbecf`, record runs/r08_routed_signoff.rst): SIGNOFF FAIL, 23 checks pass, routing, slack and clocks stay open on their pending rows, and antenna, drc, electrical and record fail. Antenna and drc fail only because their pending rows no longer cover anything: the chip has no antenna violation and a clean DRC with fill, and LVS passes. Electrical fails on 26 SRAM data pins that the ECO stage's hold chains left with too much slew, and record because the run was not recorded (record r08). Its hold and removal pass in every mode and corner, and so do capacitance, fanout and port-register skew. Setup at slow misses by 1.44 ns on 148 endpoints, most of them clock gating checks that the ECO stage made worse (record r08, ECO stage). The latest register's clock arrives 3.18 ns after the PLL pin, against 3.0 ns. Every miss stands in signoff/pending with its figure and cause. The RTL is frozen (doc/plan.rst, RTL freeze).
+The chip is **not signed off**. The last whole sign-off run is r08 (flow of commit `6a46dab` to detailed route and ECO stage of `23b4686`, sign-off configuration at `fbfbecf`, record runs/r08_routed_signoff.rst): SIGNOFF FAIL, 23 checks pass, routing, slack and clocks stay open on their pending rows, and antenna, drc, electrical and record fail. Antenna and drc fail only because their pending rows no longer cover anything: the chip has no antenna violation and a clean DRC with fill, and LVS passes. Electrical fails on 26 SRAM data pins that the ECO stage's hold chains left with too much slew, and record because the run was not recorded (record r08). Its hold and removal pass in every mode and corner, and so do capacitance, fanout and port-register skew. Setup at slow misses by 1.44 ns on 148 endpoints, most of them clock gating checks that the ECO stage made worse (record r08, ECO stage). The latest register's clock arrives 3.18 ns after the PLL pin, against 3.0 ns. Every miss stands in signoff/pending with its figure and cause. The RTL is frozen (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
