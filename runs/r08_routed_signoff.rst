@@ -196,7 +196,9 @@ Run r08b repeated the ECO stage on r08's routed database and sign-off's timing o
      - 7, worst 300 ps
      - 7, worst 303 ps
 
-The slew misses come from the mode hold chains. ``flow/mode_hold.tcl`` placed each chain at its load's instance origin, which for an SRAM is a corner several hundred um from its data pins, so a ``sg13g2_dlygate4sd3_1`` drove that wire. The chain now stands at the load pin itself. That change and the two of r08b are in the flow after r08; the pin placement has not been run.
+The slew misses come from the mode hold chains. ``flow/mode_hold.tcl`` placed each chain at its load's instance origin, which for an SRAM is a corner several hundred um from its data pins, so a ``sg13g2_dlygate4sd3_1`` drove that wire. The chain now stands at the load pin itself.
+
+Run r08c repeated r08b's ECO with that change (the flow of commit ``1cc861c``, same scratch checkout), and ``signoff run --only timing`` on its final database read: electrical passes (no pin over slew, capacitance or fanout in any mode or corner), setup -0.246 ns on 14 endpoints (TNS -1.53 ns), all in the host link's ``tx.slots`` from ``read_address``, hold met with the worst +0.029 ns (output hold on ``host_tx_d[0]`` at fast), 7 clock pins over 150 ps at typical (299 ps). The ECO moved or added 1,189 cells and routed 2,293 nets again. r08c has had no DRC, LVS or whole sign-off run.
 
 Clock tree
 ----------
@@ -287,7 +289,7 @@ Figures
      - r08
    * - setup WNS / TNS at slow (sign-off)
      - -2.69 / -115.6 ns
-     - -1.44 / -62.8 ns (r08b: -0.30 / -2.80 ns)
+     - -1.44 / -62.8 ns (r08b: -0.30 / -2.80 ns; r08c: -0.25 / -1.53 ns)
    * - hold, worst over modes and corners
      - -4.28 ns
      - +0.052 ns
@@ -316,6 +318,6 @@ What was not done
 -----------------
 
 - The sign-off run was not recorded in runs/signoff.csv (no ``--record``), so sign-off's record check fails on every figure that moved.
-- r08b was judged by sign-off's timing alone, and the change that places the hold chains at their pins has not been run to sign-off.
+- r08b and r08c were judged by sign-off's timing alone; neither has had a whole sign-off run.
 - The fanout and parasitics faults of the ECO above are not fixed, so setup is not closed.
 - Attempt 3 of the clock tree was not routed, and its gating checks and bypass and shift figures were not read.

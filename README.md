@@ -12,7 +12,7 @@ Figures come from run r08 unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func | 8.51 ns | setup WNS -1.44 ns, TNS -62.8 ns, 148 endpoints (sign-off, extracted); before the ECO stage -0.82 ns on 91 endpoints; -0.74 ns at global route on the fitted wire estimates | r08 |
+| core clock, slow corner, func | 8.51 ns | setup WNS -1.44 ns, TNS -62.8 ns, 148 endpoints (sign-off, extracted); before the ECO stage -0.82 ns on 91 endpoints; -0.74 ns at global route on the fitted wire estimates; with the ECO stage at HEAD -0.25 ns on 14 endpoints (sign-off's timing only) | r08, r08c |
 | hold and removal, all modes and corners | 0 ns | met, worst +0.05 ns (output hold on `host_tx_d[0]` at fast) | r08 |
 | despreader cycles per user-chip | at most 64 | 64 | r05, bench `+test=workload` |
 | combiner loop | at most 560 cycles | 341 | r05, bench `+test=workload` |
@@ -47,8 +47,8 @@ Closed:
 - the project's own checks, each with a fault run: scan shift simulation (`make check-scan`), shift exception proof (`make check-shift-capture`), layout (`make check-layout`), insertion delay (`make check-insertion`), floorplan (`make check-floorplan`), four-state reset simulation (`make reset-x`), DC electromigration (`make check-em`), pinout (`make pinout-fault`), views and reports (`make views-fault`, `make timing-report-fault`, `make power-modes-fault`).
 
 Open (each sign-off miss stands in signoff/pending with its figure and cause):
-- setup -1.44 ns at slow in func and bypass, mostly clock gating checks: the ECO stage's repair_design counts the router's antenna diodes as loads and buffered 13 nets with `sg13g2_buf_1`, two of them on a gate's enable, and its setup repair had no parasitics for those nets (record r08). The ECO stage at HEAD drops repair_design and repairs setup by sizing alone: sign-off's timing of that ECO (run r08b) read -0.30 ns on 21 endpoints, with hold met; it has not had a whole sign-off run;
-- slew on 26 SRAM data pins from the ECO's hold chains, which stood at the SRAM's origin; at HEAD each chain stands at its pin, not yet run;
+- setup -1.44 ns at slow in func and bypass, mostly clock gating checks: the ECO stage's repair_design counts the router's antenna diodes as loads and buffered 13 nets with `sg13g2_buf_1`, two of them on a gate's enable, and its setup repair had no parasitics for those nets (record r08). The ECO stage at HEAD drops repair_design, repairs setup by sizing alone and places its hold chains at their pins: sign-off's timing of that ECO on r08's routed database (run r08c) read setup -0.25 ns on 14 endpoints (host link `tx.slots`), hold met and no slew, capacitance or fanout miss; it has had no whole sign-off run;
+- slew on 26 SRAM data pins in r08, from the ECO's hold chains at the SRAM's origin; gone in r08c's timing;
 - the sign-off run r08 was not recorded in runs/signoff.csv, so the record check compares with r07a's figures and fails;
 - the clock tree: latest register 3.18 ns against 3.0 ns (own row `insertion`); attempts: the trunk with the builder's tree (r04 to r06, 4.59 ns), the designed tree with gate taps (r08, 3.18 ns routed), and early branches (attempt 3, 2.68 ns on placement estimates at the clock tree stage only, kept as runs/r08_clock_attempt3.patch, not in the flow); the largest gated subtree (about 2,560 registers of the resampler window) is what remains; seven clock pins over 150 ps at typical;
 - the signal ports on the bond pads count as wires above Metal5 (a pending row marked tool);
