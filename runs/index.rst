@@ -105,3 +105,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations; DRC clean with fill; LVS clean
      - 55,176 synthesized
      - 1.325 routed (59.5% of the core with the SRAMs and PLL)
+   * - r08b, r08c
+     - the ECO stage again on r08's routed database (no repair_design, sizing-only setup repair; r08c also places the hold chains at their pins), then sign-off's timing only; record r08_routed_signoff
+     - sign-off -0.30 (r08b), -0.25 (r08c)
+     - sign-off -2.80 (r08b), -1.53 (r08c)
+     - sign-off met (worst +0.05, +0.03)
+     - 0
+     - 0 router violations, 0 antenna violations; no DRC or LVS run
+     - 55,176 synthesized
+     - not measured
