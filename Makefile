@@ -34,7 +34,7 @@ GRT_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/grt.tcl $(FLOW)/5_cts.odb 
 ROUTE_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/route.tcl $(FLOW)/6_grt.odb $(SDC) $(VIEWS)
 MODE_TIMING := $(foreach mode,func bypass shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   $(FLOW)/7_route_signoff/timing/$(mode)/$(corner)/sta.tsv))
-ECO_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco.tcl flow/mode_hold.tcl $(FLOW)/7_route.odb $(FLOW)/7_route.spef \
+ECO_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_buffers.tcl flow/mode_hold.tcl $(FLOW)/7_route.odb $(FLOW)/7_route.spef \
   $(FLOW)/7_route_signoff/parasitics/slow_1p08V_125C.spef $(FLOW)/7_route_signoff/parasitics/fast_1p32V_m40C.spef \
   $(MODE_TIMING) $(SDC) $(VIEWS)
 FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/8_eco.odb

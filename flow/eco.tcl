@@ -97,6 +97,14 @@ global_route -start_incremental
 # extraction covers; without repair_design its buffering also stopped on a net that the router had given an
 # antenna diode after global route (RSZ-0074), and so did its buffer removal.
 repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# What sizing cannot mend: clock pins at the end of long tree wires, and single-strength cells on the worst
+# paths that drive long wires (flow/eco_buffers.tcl). The buffers are placed by hand, on nets whose every
+# pin is known, ahead of the hold repair, which then sees the faster paths.
+source flow/eco_buffers.tcl
+eco_clock_sink_buffers
+eco_weak_driver_buffers
+report_worst_slack -max
+report_tns
 # Hold and removal that sign-off reads in bypass and shift, and into the forwarded and divided clocks of func,
 # which this session does not judge (flow/mode_hold.tcl), before the session's own hold repair.
 source flow/mode_hold.tcl
