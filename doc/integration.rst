@@ -3,7 +3,7 @@ Dochart-ARX integration notes
 
 Dochart-ARX is a flat IHP SG13G2 chip with 68 pads. A PLL hard macro (``arx_pll``) multiplies a 23.5 MHz board reference by five to give the 117.5 MHz core clock. The core reads sixteen SAR converters in four groups of four and talks to a host over two 4-bit links. These notes cover what a board and a chip integrator need beyond the interface note, which defines the pins, protocols and resets and binds wherever the two differ. Pad places and cells are in the Dochart-ARX pinout.
 
-Measured figures name the run that produced them. The last full run is r08 (runs folder, record r08), the first of the flow with the second clock tree, the reset tree and the ECO on sign-off's own parasitics. The chip is **not signed off**: r08 ended SIGNOFF FAIL, and the open items stand in the README (Status) and in the sign-off pending list.
+Measured figures name the run that produced them. Release 1.0 is commit ``67cdf42``, and its run r09 (runs folder, record r09) is the last full run: ``make signoff`` and ``make views`` from a clean checkout of that commit. The chip is **not signed off**: r09 ended SIGNOFF OPEN with 27 checks passed, open only on the routing check's row marked tool, and the open items stand in the README (Status) and in the sign-off pending list.
 
 Reference clock
 ---------------
@@ -141,7 +141,7 @@ Supplies, pads and power
 
 The voltages are those of the sign-off corners, whose pad library sets IOVDD. Note that the north side has one VDD pad and no VSS, IOVDD or IOVSS pad, so its 14 signal pads are fed through the pad ring from the supply pads of the other sides. Every pad is listed in the pinout.
 
-Sign-off does not split the power by supply. Run r06 gave 86.5 mW on the workload (func, typical corner), which includes the 3.6 mW that the sign-off configuration adds for the PLL (r05: 89.6 mW). If all of the rest were drawn from VDD, the VDD current would be about 69 mA. This is an estimate, not a measurement.
+Sign-off does not split the power by supply. Run r09 gave 86.96 mW on the workload (func, typical corner), which includes the 3.6 mW that the sign-off configuration adds for the PLL (r06: 86.5 mW). If all of the rest were drawn from VDD, the VDD current would be about 69 mA. ``make power-modes`` gave 62.9 mW in bypass and 44.2 mW in a 20 MHz scan shift (r09). These are estimates, not measurements.
 
 Static IR drop, against the specification's 3% (36 mV) on each net:
 
@@ -149,14 +149,14 @@ Static IR drop, against the specification's 3% (36 mV) on each net:
    :header-rows: 1
 
    * - net
+     - r09 (release 1.0)
      - r08
-     - r07a
    * - VDD
-     - 0.66 mV (0.06%)
-     - 0.56 mV
+     - 0.52 mV (0.04%)
+     - 0.66 mV
    * - VSS
-     - 0.98 mV (0.08%)
-     - 1.56 mV
+     - 0.97 mV (0.08%)
+     - 0.98 mV
    * - VDDA
      - 4.10 mV (0.34%)
      - 4.10 mV
@@ -166,7 +166,7 @@ Static IR drop, against the specification's 3% (36 mV) on each net:
 
 The drop is sign-off's figure for the on-die grid, fed from the nets' block pins. The package, bond wires and the pads' own current are outside it. In r06 the analog bond pads were joined to no net, so sign-off had no block pin to feed VDDA and VSSA from. The flow since commit ``8b5c9e6`` makes the two nets before the bond pads are placed, and in r07a each is fed from its bond pad.
 
-DC electromigration passed in r07a, with the worst segment at 0.242 of the LEF's limit (VDDA, Metal3), VSS at 0.228 and VDD at 0.210 (Metal1). The other two modes come from ``make power-modes`` (typical corner, r07a's database). Shift takes the activity of a 20 MHz shift through all four chains and bypass that of the bench's whole bypass run on the final netlist (1,124 us, 62.5 mW).
+DC electromigration of the workload (``make check-em``) is given in the release record (runs folder, record r09). The other two modes come from ``make power-modes`` on r09's final database and netlist (typical corner, sign-off's typical extraction of r09). Shift takes the activity of a 20 MHz shift through all four chains (261.7 us, 44.2 mW) and bypass that of the bench's whole bypass run on the final netlist (1,124 us, 62.9 mW).
 
 .. list-table::
    :header-rows: 1
@@ -175,24 +175,29 @@ DC electromigration passed in r07a, with the worst segment at 0.242 of the LEF's
      - bypass drop
      - bypass worst EM ratio
      - shift drop
+     - shift worst EM ratio
    * - VDD
-     - 2.37 mV (0.20%)
-     - 0.173 (Metal1)
-     - 0.77 mV (0.06%)
+     - 2.69 mV (0.22%)
+     - 0.185 (Metal1)
+     - 0.88 mV (0.07%)
+     - 0.051 (Metal1)
    * - VSS
-     - 12.34 mV (1.03%)
-     - 0.230 (Metal1)
-     - 2.18 mV (0.18%)
+     - 7.34 mV (0.61%)
+     - 0.227 (Metal1)
+     - 1.59 mV (0.13%)
+     - 0.060 (Metal1)
    * - VDDA
-     - 2.43 mV (0.20%)
-     - 0.192 (Metal3)
-     - 2.43 mV (0.20%)
+     - 4.07 mV (0.34%)
+     - 0.242 (Metal3)
+     - 4.07 mV (0.34%)
+     - 0.242 (Metal3)
    * - VSSA
-     - 2.83 mV (0.24%)
-     - 0.060 (TopVia1)
-     - 2.83 mV (0.24%)
+     - 5.35 mV (0.45%)
+     - 0.083 (Metal3)
+     - 5.35 mV (0.45%)
+     - 0.083 (Metal3)
 
-The worst VSS node in both modes is on one filler cell (``FILLER_379_3109``), about five times the VDD figure while the mean VSS drop is 0.047 mV; it passes, and its cause has not been looked into.
+The worst VDD and VSS nodes in both modes lie on filler cells (``FILLER_504_1954`` and ``FILLER_169_3105``). In r07a's database the bypass VSS figure was 12.34 mV on another filler cell; the cause of these single worst nodes has not been looked into. VDDA and VSSA carry the PLL's 3 mA in every mode, so their figures do not depend on the mode.
 
 PLL placement, keep-out and VDDA
 --------------------------------
@@ -301,46 +306,48 @@ A full load takes 2,611 shift cycles, 130.6 us at 20 MHz. ``scan_out`` is held l
 
 Every sign-off mode holds ``scan_en`` constant, so the paths from ``scan_en`` are not timed, and there is no figure for how close to a ``ref_clk`` edge it may change. We have generated no test patterns and have not simulated capture.
 
-``make check-scan`` shifts 0011 and 1010 through every chain of the r08 netlist and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
+``make check-scan`` shifts 0011 and 1010 through every chain of the r09 netlist and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
 
-The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 the ECO stage repaired those with delay cells, and shift hold passes at every corner.
+The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 and r09 the ECO stage repaired those with delay cells, and shift hold passes at every corner (r09: worst +0.002 ns at fast).
 
 What was checked and what was not
 ---------------------------------
 
-``make signoff`` ran on r08 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r08). Its results in short:
+``make signoff`` ran on r09 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r09). Its results in short:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r08
+     - r09 (release 1.0)
    * - bench on RTL and netlists, coverage, mutants, crossings, equivalence, unconstrained endpoints, exceptions, constraints (sdc)
      - pass
    * - setup, extracted parasitics and 5% OCV
-     - fail, -1.44 ns at slow in func and bypass (148 endpoints, mostly clock gating checks)
-   * - hold and removal, every mode and corner
-     - pass, worst +0.05 ns
-   * - slew and capacitance
-     - fail, 26 SRAM data pins over the slew limit at slow, from the ECO stage's hold chains
+     - pass, worst +0.037 ns at slow in func and bypass
+   * - hold, recovery and removal, every mode and corner
+     - pass, worst hold +0.002 ns at fast, worst removal +0.158 ns
+   * - slew, capacitance and fanout
+     - pass in every mode and corner
    * - port-register skew; clock-pin slew at typical
-     - pass; fail, 7 pins over 150 ps (worst 300 ps)
+     - pass; pass (worst 131 ps)
    * - power grid, IR drop
      - pass on all four nets
    * - DRC, with fill
-     - pass (the check's verdict reads fail only on a pending row left from r07a)
+     - clean with fill (the check does not count 820 markers inside the pads' black boxes, where a bond pad meets its I/O cell)
    * - LVS
      - pass
    * - antennas
-     - pass (as for DRC, the verdict reads fail on a stale pending row)
+     - pass (the nets into the PLL and the output pads are not judged, since their LEFs give no antenna values)
+   * - routing
+     - open on the row marked tool: the check counts the bond pads' signal pins on TopMetal2 as wires above Metal5
    * - insertion delay (``make check-insertion``)
-     - 3.18 ns against 3.0 ns at slow
+     - 3.28 ns against 3.0 ns at slow
    * - keep-out, VDDA isolation, pad sides, macro orientation (``make check-layout``)
-     - pass
+     - 13 of 13 items pass
    * - scan shift simulation (``make check-scan``), shift exception proof (``make check-shift-capture``), four-state reset simulation (``make reset-x``)
      - pass
    * - DC electromigration (``make check-em``)
-     - pass, worst 0.242 of the limit
+     - pass, worst 0.242 of the limit (VDDA, Metal3); VDD 0.206, VSS 0.226 (Metal1); bypass and shift at most 0.242
 
 Not checked, or resting on models:
 
@@ -348,6 +355,7 @@ Not checked, or resting on models:
 - The PLL's timing, power and pins rest on the project's placeholder views, and its layout is not in the GDS.
 - We did no ESD or latch-up analysis, and none of simultaneous switching, bond wires or the package.
 - IR drop is static only, and in sign-off for the workload alone.
+- Hold at fast is met by 2 ps on one scan path and by 29 ps on the closest functional ones, inside the constraints' uncertainty and derate; no further margin was kept.
 - The converter and host devices were modelled by the testbench only, from the interface note.
 
 The open items, each with its figure and cause, are in the README (Status) and in the sign-off pending list.

@@ -381,3 +381,11 @@ The clock tree, global route and ECO stages add three settings of their own, whi
      - ``rst_n`` at its minimum length at a random time in mid-traffic, then a full restart and an access right after
 
 Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 29 of 30 drawn mutants and 18 of 20 control mutants. Three survivors cannot be seen at the pins: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and the full weight clear after a core reset is covered by each user's own clear at enable.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``67cdf42``. Its run, r09, is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` and ``make views`` from a clean checkout of that commit, in which the flow stages whose inputs' content had not changed (synthesis to detailed route) came from the build cache, and the ECO stage, the final database, the GDS, the sign-off command, the project's own checks and the views ran anew (runs folder, record r09).
+
+The chip is **not signed off** in release 1.0. Timing, DRC and LVS are met; what stays open, each after the attempts that its record lists, is the clock insertion delay (3.28 ns against 3.0 ns at slow, three attempts at the tree), the sign-off routing check's count of the bond pads' signal pins as wires above Metal5 (a fault of the check, not of the layout), and the reset sweep from a random start (a two-state simulator effect at power-up). The README lists every open item.
+

@@ -114,3 +114,21 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations; no DRC or LVS run
      - 55,176 synthesized
      - not measured
+   * - r08d, r08e
+     - the ECO stage with buffers for far clock pins and weak drivers (flow/eco_buffers.tcl) on r08's routed database, then sign-off's timing only; record r09_release
+     - sign-off -0.106 (r08d), +0.037 (r08e)
+     - sign-off -0.12 (r08d), 0 (r08e)
+     - sign-off -0.018 (r08d), +0.002 (r08e)
+     - 0
+     - 0 router violations, 0 antenna violations; no DRC or LVS run
+     - 55,176 synthesized
+     - not measured
+   * - r09
+     - release 1.0: make signoff --record and make views from a clean checkout of commit 67cdf42 (the r08e flow on r08's routed database); record r09_release
+     - sign-off +0.037
+     - sign-off 0
+     - sign-off met in every mode and corner (worst +0.002 at fast)
+     - 0
+     - 0 router violations, 0 antenna violations; DRC clean with fill; LVS clean
+     - 55,176 synthesized
+     - 1.327 routed (59.5% of the core with the SRAMs and PLL)
