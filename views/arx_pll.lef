@@ -1,6 +1,12 @@
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
+# Abstract of the PLL hard macro arx_pll, from its data sheet (200 x 160 um, pins on the south edge).
+# Antenna values: the data sheet gives none. Each input (REF, EN) carries the smallest gate area of any
+# input among the kit's standard cells (0.0975 um2), so that the flow's antenna repair and sign-off's
+# antenna check judge the nets into the block conservatively. The outputs (LOCK, CLK) claim no
+# diffusion area: the layout holds the block as a black box, so the nets it drives are judged as if
+# nothing but their gates were on them. The PLL's own LEF replaces this file at integration.
 
 MACRO arx_pll
   CLASS BLOCK ;
@@ -11,6 +17,8 @@ MACRO arx_pll
   PIN REF
     DIRECTION INPUT ;
     USE CLOCK ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.0975 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT 40.19 0 40.45 1 ;
@@ -19,6 +27,8 @@ MACRO arx_pll
   PIN EN
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.0975 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT 60.35 0 60.61 1 ;
