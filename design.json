@@ -53,7 +53,7 @@
       "+test=reset_lock",
       "+test=acquisition",
       "+test=reset_all",
-      "+test=reset_sweep"
+      "+test=reset_sweep +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@ module dochart_arx_tb;
   localparam int USER_CHIP_LIMIT = 64;
   localparam int LOOP_LIMIT = 560;
   localparam realtime CHIP_RESET_LENGTH = 200.0;
+  localparam realtime NET_SETTLE_LENGTH = 5000.0;   // PLL lock and every synchronizer's release
 
   // REGISTER ADDRESSES
   localparam logic [7:0] ID = 8'h00;
@@ -1142,10 +1143,16 @@ module dochart_arx_tb;
     int seed;
     int counted;
     int restarts;
+    bit random_start;
+    bit single_reset;
     if (!$value$plusargs("verilator+seed+%d", seed))
       seed = 0;
-    if ($test$plusargs("verilator+rand+reset+2"))
-      $display("random start: flops and SRAM words from +verilator+rand+reset+2 with +verilator+seed+%0d", seed);
+    random_start = $test$plusargs("verilator+rand+reset+2");
+    single_reset = $test$plusargs("power_up=single");
+    // The simulator takes the last +verilator+seed on the command line, $value$plusargs the first
+    if (random_start)
+      $display("random start: flops and SRAM words from +verilator+rand+reset+2, first seed given +verilator+seed+%0d",
+               seed);
     else
       $display("start: flops and SRAM words as the simulator sets them (no random start)");
     test_mode = 0;
@@ -1159,21 +1166,41 @@ module dochart_arx_tb;
     ref_running = 1;
     #1;
     u_host.acquire();
+
+    // A two-state simulator gives no falling edge to a reset net whose random start is already low, so
+    // the flops behind a reset synchronizer would keep their random start until their first clock edge.
+    // A first chip reset drives the synchronizers' outputs high, and the judged reset below then clears
+    // those flops from their random state, as the reset level does in silicon at power-up.
+    if (random_start && !single_reset) begin
+      irq_low_required = 0;
+      u_monitor.ignoring = 1;
+      rst_n = 0;
+      #(CHIP_RESET_LENGTH);
+      rst_n = 1;
+      #(NET_SETTLE_LENGTH);
+      u_monitor.ignoring = 0;
+      $display("%0t: reset nets driven high by a first chip reset", $time);
+      reset_window_open();
+    end
     case_name = "power-up";
     case_first_response = u_monitor.responses;
     case_first_request = requests;
     restarts = core_restarts;
 
-    // A two-state simulator gives no falling edge on a reset net that starts low, so the
-    // flops behind it take the reset only at their first clock edge. Core outputs are
-    // therefore judged from the first host_tx_clk rise after the core starts.
+    // Without the first chip reset, the flops behind a synchronizer take the reset only at their
+    // first clock edge, so core outputs are judged from the first host_tx_clk rise after the core starts.
     lock_expected = 0;
     rst_n = 0;
     drops = 0;
     #5;
     if (pll_lock !== 1'b0)
       fail("pll_lock is high 5 ns into the power-up chip reset");
-    #(CHIP_RESET_LENGTH - 5.0);
+    if (random_start && !single_reset)
+      check_quiet("5 ns into the power-up chip reset", 0);
+    #(CHIP_RESET_LENGTH - 6.0);
+    if (random_start && !single_reset)
+      check_quiet("at the end of the power-up chip reset", 0);
+    #1;
     rst_n = 1;
     powered = 1;
     access_behind(LOOP_GAIN);

@@ -109,26 +109,33 @@ module host_monitor (
   end
 
   // PACKETS
+  // Packets that the random start sends before the power-up reset are not read
+  bit ignoring = 0;
+
   // Pins change only right after a rising edge, so the value at the falling
   // edge is the one that the next rising edge samples.
   always @(negedge host_tx_clk) begin
-    if (in_reset && length > 0)
-      burst_cut = 1;
-    if (host_tx_valid) begin
-      if (length == 12)
-        fail("output packet longer than 12 nibbles");
-      packet = {packet[43:0], host_tx_d};
-      length++;
-    end
-    else if (length > 0) begin
-      if (length == 12)
-        accept(packet);
-      else if (burst_cut)
-        $display("%0t host monitor: packet of %0d nibbles cut by the reset", $time, length);
-      else
-        fail($sformatf("output packet of %0d nibbles", length));
+    if (ignoring)
       length = 0;
-      burst_cut = 0;
+    else begin
+      if (in_reset && length > 0)
+        burst_cut = 1;
+      if (host_tx_valid) begin
+        if (length == 12)
+          fail("output packet longer than 12 nibbles");
+        packet = {packet[43:0], host_tx_d};
+        length++;
+      end
+      else if (length > 0) begin
+        if (length == 12)
+          accept(packet);
+        else if (burst_cut)
+          $display("%0t host monitor: packet of %0d nibbles cut by the reset", $time, length);
+        else
+          fail($sformatf("output packet of %0d nibbles", length));
+        length = 0;
+        burst_cut = 0;
+      end
     end
   end
 
