@@ -3,7 +3,7 @@ Dochart-ARX integration notes
 
 Dochart-ARX is a flat IHP SG13G2 chip with 68 pads. A PLL hard macro (``arx_pll``) multiplies a 23.5 MHz board reference by five to give the 117.5 MHz core clock. The core reads sixteen SAR converters in four groups of four and talks to a host over two 4-bit links. These notes cover what a board and a chip integrator need beyond the interface note, which defines the pins, protocols and resets and binds wherever the two differ. Pad places and cells are in the Dochart-ARX pinout.
 
-Measured figures name the run that produced them. Release 1.0 is commit ``67cdf42``, and its run r09 (runs folder, record r09) is the last full run: ``make signoff`` and ``make views`` from a clean checkout of that commit. The chip is **not signed off**: r09 ended SIGNOFF OPEN with 27 checks passed, open only on the routing check's row marked tool, and the open items stand in the README (Status) and in the sign-off pending list.
+Measured figures name the run that produced them. Release 1.1 is commit ``bbac50c``, and its run r10 (runs folder, record r10_release) is the last full run: ``make signoff`` and ``make views`` from a clean checkout of that commit. Its layout is that of release 1.0 (commit ``67cdf42``, run r09), and every figure that r09 gave below came out the same in r10; the one change in the checks is that the antenna check now judges the nets into the PLL. The chip is **not signed off**: r10 ended SIGNOFF OPEN with 27 checks passed, open only on the routing check's row marked tool, and the open items stand in the README (Status) and in the sign-off pending list.
 
 Reference clock
 ---------------
@@ -222,7 +222,7 @@ We wrote the PLL's views ourselves from the pins and size in its data sheet. The
      - what it holds now
      - read by
    * - ``views/arx_pll.lef``
-     - 200 x 160 um, CLASS BLOCK; ``REF``, ``EN``, ``LOCK``, ``CLK`` on Metal2 at the south edge; ``VSSA`` and ``VDDA`` on Metal3 at the south edge; obstructions on Metal1 to Metal5 with openings above the supply pins
+     - 200 x 160 um, CLASS BLOCK; ``REF``, ``EN``, ``LOCK``, ``CLK`` on Metal2 at the south edge; ``VSSA`` and ``VDDA`` on Metal3 at the south edge; obstructions on Metal1 to Metal5 with openings above the supply pins; an antenna gate area of 0.0975 um2 on ``REF`` and ``EN``, and no diffusion area on ``LOCK`` and ``CLK``
      - every flow stage from the floorplan, the GDS stage (as an abstract), sign-off
    * - ``views/arx_pll.v``
      - black-box stub with the six ports, supplies included
@@ -237,6 +237,7 @@ We wrote the PLL's views ourselves from the pins and size in its data sheet. The
 The owners' views must keep the cell name ``arx_pll`` and the six pin names and directions. A view that differs in other respects needs these changes:
 
 - Size or pin edge. The floorplan places the PLL from its LEF size, centres the corridor on its signal pins and lands the analog straps on its supply pins, all by query, so the flow follows a new LEF. The north strip and the ring must still fit, and ``make check-layout`` must pass again.
+- Antenna values. The data sheet gives none, so each input carries the smallest gate area of any input among the kit's standard cells, and the outputs claim no diffusion area, since the layout holds the PLL as a black box and the nets that it drives must stand on their own gates. The owners' values replace these. A larger gate area or a diffusion area on an output only relaxes the check; a smaller gate area needs the routing stage and the sign-off antenna check to run again.
 - Obstructions on Metal4, Metal5 or TopMetal1 above ``VDDA`` and ``VSSA``, or on TopMetal1 over the macro. The straps cross the PLL there, so their route in the power grid stage must change.
 - Power in the Liberty. The sign-off configuration adds 3.6 mW for the PLL because our Liberty states none. That entry must go if the owners' Liberty states the PLL's power, to avoid counting it twice.
 - Jitter. The owners' output jitter must fit within the 0.25 ns setup uncertainty of the core clock.
@@ -337,7 +338,7 @@ What was checked and what was not
    * - LVS
      - pass
    * - antennas
-     - pass (the nets into the PLL and the output pads are not judged, since their LEFs give no antenna values)
+     - pass; from r10 on, the nets into the PLL are judged on its LEF's assumed gate areas (Replacing the PLL views), and the nets into the output pads are not judged, since the kit's pad LEF gives no gate area
    * - routing
      - open on the row marked tool: the check counts the bond pads' signal pins on TopMetal2 as wires above Metal5
    * - insertion delay (``make check-insertion``)

@@ -389,3 +389,10 @@ Release 1.0 is commit ``67cdf42``. Its run, r09, is ``make signoff SIGNOFF_FLAGS
 
 The chip is **not signed off** in release 1.0. Timing, DRC and LVS are met; what stays open, each after the attempts that its record lists, is the clock insertion delay (3.28 ns against 3.0 ns at slow, three attempts at the tree), the sign-off routing check's count of the bond pads' signal pins as wires above Metal5 (a fault of the check, not of the layout), and the reset sweep from a random start (a two-state simulator effect at power-up). The README lists every open item.
 
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``bbac50c``. It adds antenna values to the PLL's LEF and puts the reset sweep's random start into the listed bench runs. We rebuilt the flow from an empty build folder with the new LEF (run r10), which gave release 1.0's routing and a GDS identical to it byte for byte. The release run is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` and ``make views`` from a clean checkout of that commit, on a copy of that build folder (runs folder, record r10_release).
+
+The chip is **not signed off** in release 1.1, for the same two items as in release 1.0: the clock insertion delay (3.28 ns against 3.0 ns at slow, now after four attempts at the tree) and the sign-off routing check's count of the bond pads' signal pins as wires above Metal5. The README lists every open item.

@@ -132,3 +132,21 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations; DRC clean with fill; LVS clean
      - 55,176 synthesized
      - 1.327 routed (59.5% of the core with the SRAMs and PLL)
+   * - r10
+     - release 1.1: the flow from an empty build folder with antenna values on the PLL's LEF (commit c69dad4), then make signoff --record and make views from a clean checkout of commit bbac50c; record r10_release
+     - sign-off +0.037
+     - sign-off 0
+     - sign-off met in every mode and corner (worst +0.002 at fast)
+     - 0
+     - 0 router violations, 0 antenna violations (nets into the PLL judged); DRC clean with fill; LVS clean
+     - 55,176 synthesized
+     - 1.327 routed (59.5% of the core with the SRAMs and PLL)
+   * - r10, attempt 4
+     - clock tree stage and global route only: gate clones with taps on the upper tree (runs/r10_clock_attempt4.patch); record r10_clock_attempt4
+     - -0.06 after the tree; -1.29 at global route
+     - -0.16 after the tree; -35.79 at global route
+     - -0.35 at global route
+     - 0
+     - not run
+     - 55,176 synthesized
+     - not routed
