@@ -25,7 +25,7 @@ export SDC
 VIEWS := views/arx_pll.v views/arx_pll.lef views/arx_pll_slow.lib views/arx_pll_fast.lib
 
 # STAGE INPUTS
-SYNTH_INPUTS := flow/settings.tcl flow/synth.tcl $(RTL) $(DESIGN_JSON) $(VIEWS)
+SYNTH_INPUTS := flow/settings.tcl flow/synth.tcl $(RTL) $(FLOW)/synth_design.json $(VIEWS)
 FLOORPLAN_INPUTS := flow/settings.tcl flow/floorplan.tcl $(FLOW)/1_synth.v $(VIEWS)
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW)/2_floorplan.odb
 PLACE_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/buffer_chains.tcl flow/reset_tree.tcl flow/scan.tcl flow/place.tcl $(FLOW)/3_pdn.odb $(SDC) $(VIEWS)
@@ -60,6 +60,13 @@ picture-final: $(FLOW)/final.png
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(FLOW)
 	@sha256sum $(filter-out FORCE,$(STAMP_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis reads only the design's top and file list, so the bench's part of design.json starts no layout run.
+$(FLOW)/synth_design.json: FORCE
+	@mkdir -p $(FLOW)
+	@python3 -c 'import json, sys; d = json.load(open("design.json")) if sys.argv[1] else {}; \
+	  print(json.dumps({k: d.get(k) for k in ("top", "files")}))' "$(DESIGN_JSON)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/1_synth.stamp: STAMP_INPUTS = $(SYNTH_INPUTS)

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 6
+set_thread_count 10
 read_db $build_dir/4_place.odb
 
 # Hold is repaired at the fast corner, so both corners are loaded.

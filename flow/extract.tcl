@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 6
+set_thread_count 10
 read_db $::env(EXTRACT_DB)
 
 # A session of its own, since extraction drops the router's patches from the database that it reads.

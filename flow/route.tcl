@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count 6
+set_thread_count 10
 read_db $build_dir/6_grt.odb
 
 define_corners slow fast

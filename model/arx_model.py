@@ -205,10 +205,18 @@ def combine(w_i, w_q, z_i, z_q, training, amplitude, mu_word, delta_word):
                          int(np.sum(energy[:TAPS // 2])), int(np.sum(energy[TAPS // 2:])), step)
 
 
+LOOP_FRACTION = 16                 # fractional bits of the loop integrator
+
+
+def rate_word(value):
+    """Rounds a loop value with LOOP_FRACTION fractional bits to the 16-bit rate word."""
+    return sat((value + (1 << (LOOP_FRACTION - 1))) >> LOOP_FRACTION, 16)
+
+
 def doppler_update(integ, energy_early, energy_late, kp, ki):
     err = (energy_late - energy_early) >> 16
-    integ = sat(integ + (err >> ki), 16)
-    return integ, sat(integ + (err >> kp), 16)
+    integ = sat(integ + ((err << LOOP_FRACTION) >> ki), 16 + LOOP_FRACTION)
+    return integ, rate_word(integ + ((err << LOOP_FRACTION) >> kp))
 
 
 def decision_packet(user, skipped, training, bits, count, y_i, y_q):
@@ -456,6 +464,8 @@ class Core:
                 self.jobs = 0
                 self.loop_max = 0
             regs.ctrl = data & 7
+            if not regs.loop_en:
+                self.dop = rate_word(self.integ)
         elif address == STATUS:
             regs.status &= ~data & 0x1F
         elif address == IRQ_EN:
@@ -469,8 +479,8 @@ class Core:
         elif address == LOOP_GAIN:
             regs.loop_gain = data & 0x1F1F
         elif address == DOPPLER:
-            self.integ = to_signed(data, 16)
-            self.dop = self.integ
+            self.dop = to_signed(data, 16)
+            self.integ = self.dop << LOOP_FRACTION
         elif USER_BASE <= address < USER_BASE + USERS:
             u = address - USER_BASE
             was_enabled = regs.enabled(u)

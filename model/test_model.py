@@ -233,11 +233,24 @@ def test_stale_symbol_is_skipped_and_the_next_is_despread():
     assert [symbol for symbol, _, _ in ages] == list(range(len(ages)))
 
 
+
+
 def test_doppler_loop_arithmetic():
-    integ, dop = arx.doppler_update(100, 5 << 16, 3 << 26, 8, 12)
+    one = 1 << arx.LOOP_FRACTION
     err = ((3 << 26) - (5 << 16)) >> 16
-    assert integ == 100 + (err >> 12) and dop == integ + (err >> 8)
-    integ, dop = arx.doppler_update(32000, 0, 1 << 40, 0, 0)
-    assert (integ, dop) == (32767, 32767)
-    integ, dop = arx.doppler_update(0, 1 << 20, 0, 8, 12)
-    assert integ == -1 and dop == -1 + (-16 >> 8)
+    integ, dop = arx.doppler_update(100 * one, 5 << 16, 3 << 26, 8, 12)
+    assert integ == 100 * one + err * 16 and dop == round(100 + err / 4096 + err / 256)
+    integ, dop = arx.doppler_update(32000 * one, 0, 1 << 40, 0, 0)
+    assert (integ, dop) == ((1 << 31) - 1, 32767)
+    integ, dop = arx.doppler_update(-32000 * one, 1 << 40, 0, 0, 0)
+    assert (integ, dop) == (-(1 << 31), -32768)
+
+
+def test_doppler_loop_has_no_bias():
+    # equal and opposite errors leave the integrator where it was
+    integ = 1425 << arx.LOOP_FRACTION
+    for sign in [1, -1] * 50:
+        integ, dop = arx.doppler_update(integ, 0, sign * (300 << 16), 8, 12)
+    assert integ == 1425 << arx.LOOP_FRACTION and dop == 1424
+    integ, dop = arx.doppler_update(integ, 0, 0, 8, 12)
+    assert dop == 1425

@@ -59,6 +59,8 @@ module arx_core #(
 
   // COMBINER TO HOST LINK
   logic         decision_valid;
+  logic         decision_room;
+  logic         decision_waiting;
   logic [2:0]   decision_user;
   logic         decision_skip;
   logic         decision_train;
@@ -345,6 +347,8 @@ module arx_core #(
     .enable_start  (enable_start),
     .run_start     (run_start),
     .dop           (dop),
+    .dec_room      (decision_room),
+    .dec_waiting   (decision_waiting),
     .dec_valid     (decision_valid),
     .dec_user      (decision_user),
     .dec_skip      (decision_skip),
@@ -401,6 +405,8 @@ module arx_core #(
     .jobs           (jobs),
     .skip_event     (skip_event),
     .loop_max       (loop_max),
+    .dec_room       (decision_room),
+    .dec_waiting    (decision_waiting),
     .dec_valid      (decision_valid),
     .dec_user       (decision_user),
     .dec_skip       (decision_skip),

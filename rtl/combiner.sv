@@ -52,6 +52,8 @@ module combiner (
 
   // rate word, decisions and status
   output logic [15:0] dop,
+  input  logic        dec_room,
+  output logic        dec_waiting,
   output logic        dec_valid,
   output logic [2:0]  dec_user,
   output logic        dec_skip,
@@ -123,26 +125,31 @@ module combiner (
   end
 
   // JOB QUEUES
-  logic [2:0] job_users [8];            // every admitted job, in order
-  logic       job_skips [8];
+  logic [2:0] job_users [8];            // despread jobs, in order
   logic [1:0] job_slots [8];
   logic [3:0] job_write;
   logic [3:0] job_read;
+  logic [2:0] skip_users [8];           // skipped jobs, in order
+  logic [3:0] skip_write;
+  logic [3:0] skip_read;
+  logic       skip_pending;
+  logic [2:0] skip_user;
+  logic       skip_decide;
   logic [2:0] pass1_users [8];          // jobs that send values
   logic [2:0] pass1_write;
   logic [2:0] pass1_read;
   logic       job_pending;
   logic       job_pop;
   logic [2:0] head_user;
-  logic       head_skip;
   logic [1:0] head_slot;
   logic [2:0] pass1_user;
   logic       pass1_last;
 
   assign job_pending = job_write != job_read;
   assign head_user = job_users[job_read[2:0]];
-  assign head_skip = job_skips[job_read[2:0]];
   assign head_slot = job_slots[job_read[2:0]];
+  assign skip_pending = skip_write != skip_read;
+  assign skip_user = skip_users[skip_read[2:0]];
   assign pass1_user = pass1_users[pass1_read];
   assign pass1_last = dv_valid && dv_index == 8'hff;
 
@@ -150,23 +157,31 @@ module combiner (
     if (!rst_n) begin
       for (int n = 0; n < 8; n++) begin
         job_users[n] <= '0;
-        job_skips[n] <= 1'b0;
         job_slots[n] <= '0;
+        skip_users[n] <= '0;
         pass1_users[n] <= '0;
       end
       job_write <= '0;
       job_read <= '0;
+      skip_write <= '0;
+      skip_read <= '0;
       pass1_write <= '0;
       pass1_read <= '0;
     end else begin
-      if (job_valid) begin
+      if (job_valid && !job_skip) begin
         job_users[job_write[2:0]] <= job_user;
-        job_skips[job_write[2:0]] <= job_skip;
         job_slots[job_write[2:0]] <= job_slot;
         job_write <= job_write + 4'd1;
       end
       if (job_pop)
         job_read <= job_read + 4'd1;
+
+      if (job_valid && job_skip) begin
+        skip_users[skip_write[2:0]] <= job_user;
+        skip_write <= skip_write + 4'd1;
+      end
+      if (skip_decide)
+        skip_read <= skip_read + 4'd1;
 
       if (job_valid && !job_skip) begin
         pass1_users[pass1_write] <= job_user;
@@ -181,7 +196,6 @@ module combiner (
   backend_state_t state;
   logic [2:0]  update_user;
   logic [1:0]  update_slot;
-  logic        update_skip;
   logic        update_train;
   logic [7:0]  update_count;            // next pass 2 tap in issue order
   logic signed [15:0] gain_i;
@@ -562,38 +576,43 @@ module combiner (
   end
 
   // DOPPLER LOOP
-  logic signed [23:0] loop_shifted;
-  logic signed [16:0] loop_step;        // shifted error clamped to 17 bits
-  logic signed [17:0] loop_sum;
-  logic signed [15:0] integ;
-  logic signed [15:0] loop_sat;
-  // The difference stays put from the end of the drain until the next gain step.
-  assign loop_shifted = $signed(energy_difference[39:16]) >>> (state == BE_INTEGRATE ? cfg_kp : cfg_ki);
-  assign loop_sum = 18'(integ) + 18'(loop_step);
-  assign loop_sat = loop_sum[17:15] == {3{loop_sum[17]}} ? loop_sum[15:0] : loop_sum[17] ? 16'sh8000 : 16'sh7fff;
+  // The integrator keeps 16 fractional bits, so that errors of either sign below 2^ki still move it.
+  logic signed [39:0] loop_shifted;
+  logic signed [32:0] loop_step;        // shifted error clamped to 33 bits
+  logic signed [33:0] loop_sum;
+  logic signed [33:0] rate_sum;
+  logic signed [31:0] integ;
+  logic signed [31:0] integ_sat;
+  logic signed [15:0] rate_sat;
 
-  // Clamping the step to 17 bits leaves sat(integ + step, 16) unchanged.
+  // The difference stays put from the end of the drain until the next gain step.
+  assign loop_shifted = $signed({energy_difference[39:16], 16'd0}) >>> (state == BE_INTEGRATE ? cfg_kp : cfg_ki);
+  assign loop_sum = 34'(integ) + 34'(loop_step);
+  assign integ_sat = loop_sum[33:31] == {3{loop_sum[33]}} ? loop_sum[31:0] : loop_sum[33] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+  assign rate_sum = 34'(integ) + (state == BE_RATE ? 34'(loop_step) : 34'sd0) + 34'sd32768;
+  assign rate_sat = rate_sum[33:31] == {3{rate_sum[33]}} ? rate_sum[31:16] : rate_sum[33] ? 16'sh8000 : 16'sh7fff;
+
+  // Clamping the step to 33 bits leaves both saturated sums unchanged.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       loop_step <= '0;
-    else if (loop_shifted[23:16] == {8{loop_shifted[23]}})
-      loop_step <= loop_shifted[16:0];
+    else if (loop_shifted[39:32] == {8{loop_shifted[39]}})
+      loop_step <= loop_shifted[32:0];
     else
-      loop_step <= loop_shifted[23] ? -17'sd65536 : 17'sd65535;
+      loop_step <= loop_shifted[39] ? -33'sh1_0000_0000 : 33'sh0_ffff_ffff;
   end
 
   // BACK-END SEQUENCE
   logic update_busy;
 
   assign update_busy = |(stage_valid & stage_update) || queue_full != 2'b00;
-  assign job_pop = state == BE_IDLE && job_pending && (head_skip || handoff_valid);
+  assign job_pop = state == BE_IDLE && job_pending && handoff_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= BE_IDLE;
       update_user <= '0;
       update_slot <= '0;
-      update_skip <= 1'b0;
       update_train <= 1'b0;
       update_count <= '0;
       gain_i <= '0;
@@ -610,14 +629,8 @@ module combiner (
           if (job_pop) begin
             update_user <= head_user;
             update_slot <= head_slot;
-            update_skip <= head_skip;
             update_train <= head_train;
-            out_y_i <= '0;
-            out_y_q <= '0;
-            if (head_skip)
-              state <= BE_DECIDE;
-            else
-              state <= BE_LOAD;
+            state <= BE_LOAD;
           end
         end
 
@@ -675,6 +688,11 @@ module combiner (
           state <= BE_DECIDE;
         end
 
+        BE_DECIDE: begin
+          if (dec_room)
+            state <= BE_IDLE;
+        end
+
         default: begin
           state <= BE_IDLE;
         end
@@ -689,41 +707,57 @@ module combiner (
       integ <= '0;
       dop <= '0;
     end else if (dop_load) begin
-      integ <= dop_value;
+      integ <= {dop_value, 16'd0};
       dop <= dop_value;
     end else if (!cfg_loop_en) begin
-      dop <= integ;
+      dop <= rate_sat;
     end else if (state == BE_INTEGRATE) begin
-      integ <= loop_sat;
+      integ <= integ_sat;
     end else if (state == BE_RATE) begin
-      dop <= loop_sat;
+      dop <= rate_sat;
     end
   end
 
   // DECISION OUTPUT AND LOOP LENGTH
+  // A decision is made only while the output queue keeps room for a read response. A waiting
+  // despread decision goes first, and skip packets fill the gaps, so a skip never holds the hand-off.
+  logic        despread_decide;
   logic        decide;
+  logic [2:0]  decide_user;
+  logic        decide_train;
   logic [15:0] loop_count;
 
-  assign decide = state == BE_DECIDE;
-
-  // The job registers hold until the next job is taken, which is after the cycle of dec_valid.
-  assign dec_user = update_user;
-  assign dec_skip = update_skip;
-  assign dec_train = update_train;
-  assign dec_bits = {out_y_i[15], out_y_q[15]};
-  assign dec_yi = out_y_i;
-  assign dec_yq = out_y_q;
+  assign dec_waiting = state == BE_DECIDE;
+  assign despread_decide = state == BE_DECIDE && dec_room;
+  assign skip_decide = state != BE_DECIDE && skip_pending && dec_room;
+  assign decide = despread_decide || skip_decide;
+  assign decide_user = despread_decide ? update_user : skip_user;
+  assign decide_train = despread_decide ? update_train
+                      : !symbols_wrapped[skip_user] && symbol_count[skip_user] < user_train[8 * skip_user +: 8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
+      dec_user <= '0;
+      dec_skip <= 1'b0;
+      dec_train <= 1'b0;
+      dec_bits <= '0;
       dec_seq <= '0;
+      dec_yi <= '0;
+      dec_yq <= '0;
       loop_count <= '0;
       loop_max <= '0;
     end else begin
       dec_valid <= decide;
-      if (decide)
-        dec_seq <= symbol_count[update_user];
+      if (decide) begin
+        dec_user <= decide_user;
+        dec_skip <= skip_decide;
+        dec_train <= decide_train;
+        dec_bits <= despread_decide ? {out_y_i[15], out_y_q[15]} : 2'b00;
+        dec_seq <= symbol_count[decide_user];
+        dec_yi <= despread_decide ? out_y_i : 16'sd0;
+        dec_yq <= despread_decide ? out_y_q : 16'sd0;
+      end
 
       // counts from the last value to the cycle in which dec_valid is high
       if (pass1_last)
@@ -733,7 +767,7 @@ module combiner (
 
       if (run_start)
         loop_max <= '0;
-      else if (decide && !update_skip && loop_count > loop_max)
+      else if (despread_decide && loop_count > loop_max)
         loop_max <= loop_count;
     end
   end
@@ -771,7 +805,7 @@ module combiner (
 
   assign clear_mask = clear_all ? 8'hff : clear_active ? 8'(1) << clear_user : 8'h00;
   assign job_mask = job_valid ? 8'(1) << job_user : 8'h00;
-  assign finish_mask = decide ? 8'(1) << update_user : 8'h00;
+  assign finish_mask = decide ? 8'(1) << decide_user : 8'h00;
   assign clear_end = clear_all ? clear_addr == 9'h1ff : clear_addr[5:0] == 6'h3f;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -811,9 +845,9 @@ module combiner (
 
       // counts restart when the clear of an enabled user begins
       if (decide) begin
-        symbol_count[update_user] <= symbol_count[update_user] + 8'd1;
-        if (symbol_count[update_user] == 8'hff)
-          symbols_wrapped[update_user] <= 1'b1;
+        symbol_count[decide_user] <= symbol_count[decide_user] + 8'd1;
+        if (symbol_count[decide_user] == 8'hff)
+          symbols_wrapped[decide_user] <= 1'b1;
       end
       if (clear_start) begin
         symbol_count[clear_next_user] <= '0;

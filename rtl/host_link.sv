@@ -43,6 +43,8 @@ module host_link (
   input  logic [31:0]  jobs,
   input  logic         skip_event,
   input  logic [15:0]  loop_max,
+  output logic         dec_room,
+  input  logic         dec_waiting,
   input  logic         dec_valid,
   input  logic [2:0]   dec_user,
   input  logic         dec_skip,
@@ -62,6 +64,9 @@ module host_link (
   logic        head_valid;
   logic [43:0] head_word;
   logic        pop;
+  logic        taken;
+  logic [43:0] taken_word;
+  logic        resp_room;
   logic [7:0]  drop_gray_core;
   logic [7:0]  drop_gray_seen;
   logic [7:0]  rx_drops;
@@ -109,8 +114,10 @@ module host_link (
     .rd_clk   (clk),
     .rd_rst_n (queue_rst_n),
     .pop      (pop),
-    .rd_valid (head_valid),
-    .rd_data  (head_word)
+    .rd_valid   (head_valid),
+    .rd_data    (head_word),
+    .taken      (taken),
+    .taken_data (taken_word)
   );
 
   // CORE RESET HANDSHAKE
@@ -123,15 +130,10 @@ module host_link (
   end
 
   // A core reset packet stops the queue for one cycle, after which the core reset it starts holds it.
-  assign pop = head_valid & core_active & ~soft_reset_req;
-
-  always_ff @(posedge clk or negedge queue_rst_n) begin
-    if (!queue_rst_n) begin
-      soft_reset_req <= 1'b0;
-    end else begin
-      soft_reset_req <= pop & (head_word[43:40] == 4'h3);
-    end
-  end
+  // A read waits until its response has a slot in the output queue, and while a despread decision
+  // waits for one, so that the decision is held up by at most two packets.
+  assign pop = head_valid & core_active & ~soft_reset_req & (head_word[43:40] != 4'h2 | resp_room & ~dec_waiting);
+  assign soft_reset_req = taken & (taken_word[43:40] == 4'h3);
 
   // RX STATUS CROSSING
   sync_2ff #(.WIDTH(8)) u_drops_sync (
@@ -149,18 +151,23 @@ module host_link (
   );
 
   // Events during a core reset are held back and reach STATUS once the core is running again.
+  // The events are registered beside the pairs they compare, because the link reset clears the
+  // pairs at any point of the core cycle and STATUS must not take a half-cleared comparison.
   always_ff @(posedge clk or negedge queue_rst_n) begin
     if (!queue_rst_n) begin
       drop_gray_seen <= '0;
       frame_toggle_seen <= 1'b0;
-    end else if (core_active) begin
-      drop_gray_seen <= drop_gray_core;
-      frame_toggle_seen <= frame_toggle_core;
+      rx_drop_event <= 1'b0;
+      rx_frame_event <= 1'b0;
+    end else begin
+      rx_drop_event <= core_active & (drop_gray_core != drop_gray_seen);
+      rx_frame_event <= core_active & (frame_toggle_core ^ frame_toggle_seen);
+      if (core_active) begin
+        drop_gray_seen <= drop_gray_core;
+        frame_toggle_seen <= frame_toggle_core;
+      end
     end
   end
-
-  assign rx_drop_event = (drop_gray_core != drop_gray_seen);
-  assign rx_frame_event = frame_toggle_core ^ frame_toggle_seen;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -247,6 +254,8 @@ module host_link (
     .resp_valid    (resp_valid),
     .resp_word     (resp_word),
     .overflow      (tx_overflow),
+    .dec_room      (dec_room),
+    .resp_room     (resp_room),
     .advance       (tx_phase_0 & tx_phase_1),
     .host_tx_clk   (host_tx_clk),
     .host_tx_valid (host_tx_valid),

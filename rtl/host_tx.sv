@@ -7,6 +7,8 @@ module host_tx (
   input  logic        resp_valid,
   input  logic [47:0] resp_word,
   output logic        overflow,
+  output logic        dec_room,
+  output logic        resp_room,
   input  logic        advance,
   input  logic        host_tx_clk,
   output logic        host_tx_valid,
@@ -24,6 +26,7 @@ module host_tx (
   logic [47:0] first_word;
   logic [1:0]  push_count;
   logic        pop;
+  logic [2:0]  count_ahead;
   logic [47:0] head_word;
   logic        sending;
   logic [3:0]  nibble_index;
@@ -37,6 +40,13 @@ module host_tx (
   assign push_second = dec_valid & resp_valid & (count < 3'd3);
   assign overflow = (dec_valid & resp_valid & (count > 3'd2)) | ((dec_valid | resp_valid) & (count == 3'd4));
   assign push_count = 2'(push_first) + 2'(push_second);
+
+  // ROOM
+  // Packets in flight land one cycle after the request. A decision leaves a slot free for a read
+  // response, and a read is taken from the input queue only when its response has a slot.
+  assign count_ahead = count + 3'(dec_valid) + 3'(resp_valid);
+  assign dec_room = count_ahead <= 3'd2;
+  assign resp_room = count_ahead <= 3'd3;
 
   always_ff @(posedge clk) begin
     if (push_first) begin

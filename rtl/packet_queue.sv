@@ -11,7 +11,9 @@ module packet_queue #(
   input  logic             rd_rst_n,
   input  logic             pop,
   output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+  output logic             taken,
+  output logic [WIDTH-1:0] taken_data
 );
 
   logic [WIDTH-1:0] slots [4];
@@ -19,9 +21,11 @@ module packet_queue #(
   logic [2:0]       wr_gray;
   logic [2:0]       wr_bin_next;
   logic [2:0]       rd_gray_at_wr;
-  logic [2:0]       rd_bin;
   logic [2:0]       rd_gray;
+  logic [2:0]       rd_bin;
   logic [2:0]       rd_bin_next;
+  logic [2:0]       last_gray;
+  logic [2:0]       last_bin;
   logic [2:0]       wr_gray_at_rd;
 
   // WRITE SIDE
@@ -54,17 +58,29 @@ module packet_queue #(
   assign full = (wr_gray == {~rd_gray_at_wr[2:1], rd_gray_at_wr[0]});
 
   // READ SIDE
+  // The read pointer is one Gray register. pop can fall at any moment when a lock loss resets the
+  // core, and a pop then changes a single flop, which settles as taken or not taken.
+  assign rd_bin = {rd_gray[2], rd_gray[2] ^ rd_gray[1], rd_gray[2] ^ rd_gray[1] ^ rd_gray[0]};
   assign rd_bin_next = rd_bin + 3'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_bin <= '0;
+    if (!rd_rst_n)
       rd_gray <= '0;
-    end else if (pop) begin
-      rd_bin <= rd_bin_next;
+    else if (pop)
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
-    end
   end
+
+  // Words leave by the pointer alone, so that what the core acts on agrees with the queue.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n)
+      last_gray <= '0;
+    else
+      last_gray <= rd_gray;
+  end
+
+  assign last_bin = {last_gray[2], last_gray[2] ^ last_gray[1], last_gray[2] ^ last_gray[1] ^ last_gray[0]};
+  assign taken = last_gray != rd_gray;
+  assign taken_data = slots[last_bin[1:0]];
 
   sync_2ff #(.WIDTH(3)) u_wr_pointer_sync (
     .clk   (rd_clk),
