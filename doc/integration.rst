@@ -24,7 +24,7 @@ Power-up, reset and lock
 The chip has no power-on reset cell, and ``rst_n`` is its only chip reset. In func (``test_mode`` and ``scan_en`` low) the sequence is:
 
 1. VDD, IOVDD and VDDA come up with ``rst_n`` low. ``ref_clk`` and ``host_rx_clk`` must run while ``rst_n`` is low, because its 200 ns minimum length counts on four reference edges and two host clock edges (interface note, Resets).
-2. ``rst_n`` rises. The reference domain raises the PLL's ``EN`` two reference cycles later (plan, Clocks and modes).
+2. ``rst_n`` rises. The reference domain raises the PLL's ``EN`` at the fourth rising ``ref_clk`` edge after it (plan, Clocks and modes).
 3. The PLL acquires lock. Its lock time is the PLL's own and is not in the project's documents. The testbench's PLL model locks after 20 steady reference periods, which is a model setting, not a PLL figure.
 4. ``LOCK`` is synchronized on the PLL's clock ahead of the root clock gate. The gate opens and the core reset is released through its synchronizer. ``pll_lock`` rises after its own synchronizer on ``ref_clk``.
 5. The first converter frame starts as the core reset ends, with ``adc_cnv`` low for the first two core cycles. The weights are cleared in the next 512 core cycles, and no despread job is admitted before that.

@@ -66,7 +66,7 @@ Pins
    * - ``host_rx_clk``
      - in
      - itself
-     - host input clock, 25 MHz, asynchronous to the core
+     - host input clock, at most 25 MHz, asynchronous to the core
    * - ``host_rx_valid``, ``host_rx_d[3:0]``
      - in
      - ``host_rx_clk``
@@ -86,7 +86,7 @@ The first frame starts when the core reset ends; frames then follow without gaps
 Host link
 ---------
 
-Both directions carry 4-bit nibbles, most significant nibble first, one per rising clock edge, framed by the valid pin. The chip samples ``host_rx_valid`` and ``host_rx_d`` on the rising edge of ``host_rx_clk``. Between packets valid is low.
+Both directions carry 4-bit nibbles, most significant nibble first, one per rising clock edge, framed by the valid pin. The chip samples ``host_rx_valid`` and ``host_rx_d`` on the rising edge of ``host_rx_clk``. Between packets valid is low. ``host_rx_clk`` must keep running, because a packet is taken into the input queue at rising edges after its closing low cycle.
 
 Input packets (host to chip)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,11 +110,11 @@ A packet is exactly 11 nibbles (44 bits) with ``host_rx_valid`` high: opcode (4 
      - resets the core domain (see Resets); address and data are ignored
    * - other
      - none
-     - ignored, and counted as a framing error
+     - ignored, and sets ``STATUS.rx_frame``; not counted in ``RX_DROPS``
 
 A valid burst that is shorter or longer than 11 nibbles is discarded and sets ``STATUS.rx_frame``, with one exception: a burst of 16 or more nibbles that are all ``0xF`` is a link reset. A second such burst after one low cycle is a second link reset. At least one low cycle of ``host_rx_valid`` must separate packets.
 
-Packets are applied in the order they arrive. A packet that ends while the core is in reset, or while the input queue (4 packets) is full, is dropped whole and counted in ``RX_DROPS``. The queue can only fill while the core is in reset, because the core takes one packet per core cycle.
+Packets are applied in the order they arrive. A packet that ends while the core is in reset, or while the input queue (4 packets) is full, is dropped whole and counted in ``RX_DROPS``. The core takes one packet per core cycle, but a read request waits in the queue until its response has a slot in the output queue, and while a despread decision waits for one (see Output packets). That wait is at most three output packets (156 core cycles), shorter than three input packets, so the queue can only fill while the core is in reset.
 
 Output packets (chip to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,7 +134,7 @@ Every output packet is 12 nibbles (48 bits) with ``host_tx_valid`` high. Valid a
      - ``{skipped, training, decision[1:0]}``
      - ``0x0``
    * - 39:32
-     - symbol count of that user, modulo 256
+     - symbol count of that user, modulo 256, counting from 0 at the user's first symbol after enable
      - address
    * - 31:16
      - ``y_i``
@@ -143,7 +143,15 @@ Every output packet is 12 nibbles (48 bits) with ``host_tx_valid`` high. Valid a
      - ``y_q``
      - data[15:0]
 
-``decision[1]`` is the sign bit of the I decision and ``decision[0]`` that of Q (1 for negative). Decision and response packets share one output queue of 4 packets, in the order they were made. A packet that finds the queue full is dropped and sets ``STATUS.tx_overflow``; at the design's rates this needs more than four read requests within 48 core cycles.
+``decision[1]`` is the sign bit of the I decision and ``decision[0]`` that of Q (1 for negative).
+
+Decision and response packets share one output queue of 4 packets and leave it in the order they entered. The link sends one packet every 52 core cycles. The queue is kept from overflowing as follows:
+
+- A decision enters only while the queue, counting the packets entering it, holds at most two. A despread decision that finds it fuller waits, and the combiner's next user-symbol waits behind it.
+- A read request leaves the input queue only while the output queue, counting the packets entering it, holds at most three, and no despread decision is waiting. Its response then always has a slot.
+- A skip packet waits in a queue of its own, in admission order, and enters only when no despread decision is waiting. It can therefore leave after despread decisions of user-symbols admitted later.
+
+A despread decision waits for at most two packets to leave (104 core cycles). A packet that still finds the queue full is dropped and sets ``STATUS.tx_overflow``, which no legal input can cause.
 
 Registers
 ---------
@@ -202,7 +210,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. A read of an u
      - ``DOPPLER``
      - RW
      - 0
-     - bits 15:0 signed; a write loads the loop integrator; reads the rate word in use
+     - bits 15:0 signed; a write sets ``dop`` and the loop integrator (see Doppler loop); reads ``dop``, which the resampler uses from its next output set
    * - ``0x09``
      - ``RX_DROPS``
      - RO
@@ -217,17 +225,17 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. A read of an u
      - ``BUSY_CYCLES``
      - RO
      - 0
-     - despreader busy cycles since ``run`` was last set, saturating at 2^32-1
+     - cycles in which the despreader reads history or drains a job's last values, since ``run`` last went from 0 to 1, saturating at 2^32-1
    * - ``0x0C``
      - ``JOBS``
      - RO
      - 0
-     - despread jobs finished since ``run`` was last set, saturating
+     - despread jobs finished since ``run`` last went from 0 to 1, saturating
    * - ``0x0D``
      - ``LOOP_MAX``
      - RO
      - 0
-     - bits 15:0, longest combiner loop seen, in core cycles, since ``run`` was last set
+     - bits 15:0, longest combiner loop seen, in core cycles, since ``run`` last went from 0 to 1
    * - ``0x10 + u``
      - ``USER[u]``
      - RW
@@ -244,10 +252,12 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. A read of an u
      - 0
      - bits 8:0, delay of finger f of user u in samples (0 to 447)
 
+A write of 1 to ``CTRL.run`` while it is 1 restarts none of these counts. A job that no other follows counts its drain in ``BUSY_CYCLES`` too, so ``BUSY_CYCLES / JOBS / 31`` can exceed the 64 cycles a user-chip at which jobs follow each other.
+
 Configuration rules
 ~~~~~~~~~~~~~~~~~~~
 
-- A write to ``DELAY[u][f]`` is rejected, leaving the table as it was and setting ``STATUS.cfg_reject``, when the value is above 447 or when the largest minus the smallest of user u's 16 delays, with the new value in place, would exceed 400 samples. A host that moves all delays of a user writes them in an order that keeps the spread within 400 at every step.
+- A write to ``DELAY[u][f]`` is rejected, leaving the table as it was and setting ``STATUS.cfg_reject``, when the value (bits 8:0) is above 447 or when the largest minus the smallest of user u's 16 delays, with the new value in place, would exceed 400 samples. A host that moves all delays of a user writes them in an order that keeps the spread within 400 at every step.
 - Delays, code and phase of a user are latched when its job is admitted, so a write during a running job applies from that user's next admitted symbol, and a write while a symbol waits to be admitted applies to that symbol.
 - Setting ``USER[u].enable`` from 0 to 1 clears user u's 256 weights to zero before its first job is admitted, and restarts its symbol count and training count. The user's first symbol is the first whose start sample is at or after the write's current sample index (see Despreading).
 - Clearing ``USER[u].enable`` stops admission of new symbols of that user. A job already admitted is finished and its decision sent.
@@ -306,7 +316,7 @@ When ``CTRL.rotate_en`` is 1, each output is then turned by ``+2 pi mu`` to remo
 - ``h_i = sat16((r_i C - r_q S) >>> 15)``
 - ``h_q = sat16((r_i S + r_q C) >>> 15)``
 
-With ``rotate_en`` at 0, ``h = r``. ``h_e[k]`` is written to the history as sample k of element e.
+With ``rotate_en`` at 0, ``h = r``. A change of ``CTRL.rotate_en`` applies from the next output set that the resampler starts. ``h_e[k]`` is written to the history as sample k of element e.
 
 Despreading
 ~~~~~~~~~~~
@@ -321,8 +331,8 @@ The 256 values of a user-symbol are numbered ``j = 16 f + e``.
 
 Admission and skips:
 
-- A user-symbol is admitted when the despreader starts reading it. There is no queue of admitted jobs: ready user-symbols wait, and the next one is admitted as the running job ends, in order of readiness, with the lowest user first among those that became ready with the same sample. A user has at most one unfinished job: its next symbol is admitted only after the combiner's last weight write for the previous one.
-- A user-symbol whose earliest sample ``b + dmin`` is more than 505 samples older than the write index at admission (``W - (b + dmin) > 505``) is skipped: it is not despread, the weights are unchanged, ``SKIPS`` counts it, ``STATUS.symbol_skip`` is set, and a decision packet with ``skipped`` = 1 and y = 0 is sent in its place.
+- A user-symbol is admitted when the despreader starts reading it. There is no queue of admitted jobs: ready user-symbols wait, and the next one is admitted as the running job ends, in order of readiness, with the lowest user first among those that became ready with the same sample. A user has at most one unfinished job: its next symbol is admitted only after the decision packet of the previous one has entered the output queue.
+- A user-symbol whose earliest sample ``b + dmin`` is more than 505 samples older than the write index at admission (``W - (b + dmin) > 505``) is skipped: it is not despread, the weights and the Doppler loop are unchanged, ``SKIPS`` counts it and ``STATUS.symbol_skip`` is set at admission, and a decision packet with ``skipped`` = 1, decision bits 00 and y = 0 is sent in its place. The skip packet carries the training bit of its place and is paced by the output queue (see Output packets).
 - ``run`` at 0 admits nothing; jobs already admitted finish.
 
 Combining
@@ -334,25 +344,25 @@ Weights ``w_j`` are complex with 16-bit signed parts (1.0 is 16384). For each us
 - ``y = (sat16(yacc_i >>> 14), sat16(yacc_q >>> 14))``
 - ``P = sum over j of (z_i^2 + z_q^2)`` (40 bits, exact)
 - decision ``d = (A or -A, A or -A)`` by the signs of ``y`` (0 counts as positive), with A from ``DEC_AMP``
-- in the first ``train`` symbols after enable the reference is ``(A, A)`` and the packet's ``training`` bit is 1; the decision bits still report the slicer
+- in the first ``train`` symbols after enable, skipped ones included, the reference is ``(A, A)`` and the packet's ``training`` bit is 1; the decision bits still report the slicer
 - ``e = ref - y`` (17 bits)
 - ``D = P + (DELTA << 16)``
 - ``r = min(floor(MU * 2^24 / D), 2^24 - 1)``
 - ``g = (sat16((r e_i) >>> 18), sat16((r e_q) >>> 18))``
 - for each j: ``dw_i = (g_i z_i + g_q z_q) >>> 8``, ``dw_q = (g_q z_i - g_i z_q) >>> 8``, ``w_j = (sat16(w_i + dw_i), sat16(w_q + dw_q))``
 
-The decision packet carries ``y`` and the slicer's decision, and is sent after the last weight write. The combiner loop, from the last despread value of a user-symbol to its last weight write and decision, is at most 560 core cycles.
+A symbol trains while the user's symbol count since enable is below ``USER[u].train`` as it stands when the combiner starts the user-symbol's update, or when a skip packet enters the output queue. The decision packet carries ``y`` and the slicer's decision, and is sent after the last weight write. The combiner loop, from the last despread value of a user-symbol to its last weight write and decision, is at most 560 core cycles, including the wait for the output queue.
 
 Doppler loop
 ~~~~~~~~~~~~
 
-During the weight update the combiner sums ``E_early`` (taps j < 128, fingers 0 to 7) and ``E_late`` (j >= 128) of ``w_i^2 + w_q^2`` over the updated weights. After each user-symbol with ``CTRL.loop_en`` at 1:
+During the weight update the combiner sums ``E_early`` (taps j < 128, fingers 0 to 7) and ``E_late`` (j >= 128) of ``w_i^2 + w_q^2`` over the updated weights. The integrator ``integ`` is a 32-bit rate word with 16 fractional bits, so that a small error of either sign moves it. After each despread user-symbol with ``CTRL.loop_en`` at 1:
 
 - ``err = (E_late - E_early) >>> 16``
-- ``integ = sat(integ + (err >>> ki), 16)``
-- ``dop = sat(integ + (err >>> kp), 16)``
+- ``integ = sat(integ + ((err << 16) >>> ki), 32)``
+- ``dop = sat((integ + ((err << 16) >>> kp) + 2^15) >>> 16, 16)``
 
-With ``loop_en`` at 0, ``dop = integ``. A write to ``DOPPLER`` sets ``integ`` and ``dop`` to the written value. The new ``dop`` is used from the next output set that the resampler starts.
+``dop`` is the rate word rounded to the nearest integer, halves upward. With ``loop_en`` at 0, ``dop = sat((integ + 2^15) >>> 16, 16)``. A write to ``DOPPLER`` sets ``dop`` to the written value and ``integ`` to that value times 2^16. The new ``dop`` is used from the next output set that the resampler starts.
 
 That output set follows the core's schedule, which the reference model knows only within ranges: history write 40 to 300 core cycles after frame ``4m + 3``, readiness scan 0 to 300 cycles, combiner loop 200 to 560 cycles, and register writes from 60 cycles early to 2 frames late. A read of ``DOPPLER`` after the loop has run must therefore lie between the lowest and the highest rate word that the model gives over these ranges. When every sample that a decision uses is written before the loop's first update, that range is one value and the read-back is compared bit for bit. A decision whose samples were resampled with a moved rate word depends on the schedule too, so runs in which the loop moves the rate word under later decisions are compared with the model by decisions only.
 
@@ -387,7 +397,10 @@ Where two requests meet on one address or resource, the outcome is fixed as foll
      - the clear waits for the update to finish, then clears
    * - output queue
      - decision against read response in one cycle
-     - the decision goes first
+     - both enter, the decision first
+   * - output queue
+     - despread decision against skip packet or read request
+     - the despread decision goes first; the others wait
 
 Resets
 ------
@@ -402,12 +415,17 @@ Resets
      - leaves
    * - chip
      - ``rst_n`` low
-     - 200 ns (covers 4 ``clk_ref`` edges, 2 ``host_rx_clk`` edges and the PLL's ``EN`` low time)
+     - 200 ns and two rising ``host_rx_clk`` edges (covers 4 ``clk_ref`` edges and the PLL's ``EN`` low time)
      - everything
      - SRAM contents (weights are cleared afterwards)
    * - core
-     - core reset packet, or PLL lock low in func
+     - core reset packet
      - 16 core cycles, applied by the chip
+     - every core-domain register, the output queue, ``STATUS``; then the weights are cleared
+     - input queue and its read side, ``RX_DROPS``, the RX domain
+   * - core
+     - PLL lock low in func
+     - any ``LOCK`` low time; the reset ends two to four core cycles after ``LOCK`` rises, with the core clock stopped meanwhile
      - every core-domain register, the output queue, ``STATUS``; then the weights are cleared
      - input queue and its read side, ``RX_DROPS``, the RX domain
    * - link
@@ -417,10 +435,12 @@ Resets
      - the core domain
 
 - No port accepts a transfer while the logic behind it is in reset. During a core reset, the input framer drops whole packets and counts them; packets already in the input queue wait and are applied after the reset. A core reset packet is taken from the queue once and never applied again.
+- After ``rst_n`` rises, a packet that starts within four ``host_rx_clk`` cycles, or that the chip reset cut, is dropped and counted. In bypass the next packet is accepted; in func packets are accepted once ``pll_lock`` is high.
+- A lock loss resets the core at any moment of a core cycle. A packet that leaves the input queue in that cycle is either lost or stays in the queue and is applied once after the reset. A core reset packet in that cycle is either applied once after the reset or lengthens the lock's core reset by 16 core cycles.
 - Weights are cleared in 512 core cycles after every core reset; no job is admitted until that is done.
 - After a core reset ends, ``adc_sclk`` and ``adc_cnv`` restart in phase with the frame, ``adc_cnv`` stays low for the first 2 core cycles, and the first decision can follow only after history has filled.
 - After a link reset ends (one ``host_rx_clk`` cycle with valid low after the 16th nibble), the next packet is accepted once the input queue's read side has been cleared, which takes at most 8 core cycles and 4 ``host_rx_clk`` cycles; a packet that starts sooner is dropped and counted.
 - ``pll_lock``, ``irq``, ``host_tx_valid`` and ``adc_cnv`` are low during and right after any reset that covers them.
-- With ``test_mode`` at 1 every reset comes from ``rst_n`` alone (the packet reset, the link reset and the lock hold are masked), through the same synchronizers as in func, whose flops are not in the scan chains.
+- With ``test_mode`` at 1 every reset comes from ``rst_n`` alone (the packet reset, the link reset and the lock hold are masked), through the same synchronizers as in func, whose flops are not in the scan chains. A burst of 16 or more ``0xF`` nibbles is then a wrong-length burst.
 
 The weight clear after a core reset cannot be seen at the pins, so no test covers it. Every ``USER[u].enable`` is 0 after a core reset, and setting it clears that user's 256 weights again before its first job is admitted. That job needs history sample ``b + dmax + 60``, which is written more than 20,000 core cycles after the reset, long after the 512-cycle clear. Neither the cleared values nor the hold on admission can therefore reach a decision, a register or a pin. The clear is kept so that the weight banks of users that stay disabled hold zeros rather than the SRAM contents left from before the reset.

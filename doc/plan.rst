@@ -72,17 +72,17 @@ Despreader to combiner:
 
 - ``job_valid`` (one cycle), ``job_user[2:0]``, ``job_skip``, ``job_slot[1:0]``, at admission. At least two cycles separate admissions.
 - ``dv_valid``, ``dv_index[7:0]`` (j = 16 f + e), ``dv_i[15:0]``, ``dv_q[15:0]``: the 256 values of the job in increasing j, each in the cycle in which it is written to its despread slot. A skipped job sends none.
-- ``admit_ok[7:0]`` from the combiner: user u may be admitted. The combiner lowers bit u in the cycle after ``job_valid`` for u, and raises it after that job's last weight write (or its skip decision) and any pending clear of the user.
+- ``admit_ok[7:0]`` from the combiner: user u may be admitted. The combiner lowers bit u in the cycle after ``job_valid`` for u, and raises it after that job's decision has entered the output queue and any pending clear of the user is done.
 
 Despread slots: slot k (0 to 3) is bank ``desp[k % 2]``, word ``256 (k / 2) + j``, with ``{z_i, z_q}``. The despreader writes on port A; the combiner reads on port B. Slots are used in turn.
 
-Combiner to host link: ``dec_valid`` (one cycle), ``dec_user[2:0]``, ``dec_skip``, ``dec_train``, ``dec_bits[1:0]``, ``dec_seq[7:0]``, ``dec_yi[15:0]``, ``dec_yq[15:0]``.
+Combiner to host link: ``dec_valid`` (one cycle), ``dec_user[2:0]``, ``dec_skip``, ``dec_train``, ``dec_bits[1:0]``, ``dec_seq[7:0]``, ``dec_yi[15:0]``, ``dec_yq[15:0]``, all registered, and ``dec_waiting`` (a despread decision waits). ``dec_room`` comes back: the output queue, counting the packets entering it, holds at most two.
 
 Combiner to resampler and register file: ``dop[15:0]``.
 
 Register file to units, all from ``host_link``: ``cfg_run``, ``cfg_loop_en``, ``cfg_rotate_en``, ``cfg_mu[15:0]``, ``cfg_delta[15:0]``, ``cfg_dec_amp[14:0]``, ``cfg_kp[4:0]``, ``cfg_ki[4:0]``, ``dop_load`` (one cycle) with ``dop_value[15:0]``, ``user_enable[7:0]``, ``user_phase[47:0]`` (6 bits a user, user 0 lowest), ``user_train[63:0]``, ``user_code[247:0]`` (31 bits a user), ``run_start`` (one cycle when ``run`` goes from 0 to 1), ``enable_start[7:0]`` (one cycle when a user's enable goes from 0 to 1), and the delay write port ``dly_wr``, ``dly_user[2:0]``, ``dly_finger[3:0]``, ``dly_value[8:0]`` with ``dly_reject`` back in the next cycle. Status back: ``skips[15:0]``, ``busy_cycles[31:0]``, ``jobs[31:0]`` and ``skip_event`` from the despreader, ``loop_max[15:0]`` from the combiner.
 
-Host link and clock and reset: ``soft_reset_req`` (one cycle, core domain) to ``clock_reset``; ``core_rst_n`` (core reset), ``por_rst_n`` (``rst_n`` alone, synchronized to the core clock, for the input queue's read side), ``rx_clk`` and ``rx_rst_n`` (RX domain) from ``clock_reset``.
+Host link and clock and reset: ``soft_reset_req`` (one cycle, decoded from the input queue's read pointer) to ``clock_reset``; ``core_rst_n`` (core reset), ``por_rst_n`` (``rst_n`` alone, synchronized to the core clock, for the input queue's read side), ``rx_clk`` and ``rx_rst_n`` (RX domain) from ``clock_reset``.
 
 SRAM wrappers
 ~~~~~~~~~~~~~
@@ -113,6 +113,8 @@ Pass 1 runs as the despread values are written: for each value the combiner read
 Pass 2 of one user-symbol and pass 1 of the next share the weight banks and the multiplier. Pass 1 has priority, and pass 2 waits a cycle whenever a value arrives (one in about eight cycles at four lanes). The loop is then about 16 (pass 1 tail) + 50 (decision and divider) + 290 (pass 2 with waits) + 10 (pipeline) = 366 cycles against the 560-cycle limit.
 
 Two complex products a cycle would need about 12,000 cells, well above the unit's 8,000, so a single multiplier is shared.
+
+Skipped jobs bypass the back end. They wait in an eight-entry skip queue (one per user at most) and are decided in cycles in which the back end is not deciding and the output queue has room, so a run of skips can never hold the hand-off of a despread job. The back end holds a finished user-symbol in its decide state until the output queue has room, and the host link holds read requests meanwhile, so that wait is at most two output packets (104 cycles).
 
 Clocks and modes
 ----------------
@@ -177,7 +179,7 @@ Clocks and modes
      - ``ref_clk`` pad at 50 ns
      - ``ref_clk`` pad
 
-In func, ``rst_n`` high lets the ``clk_ref`` domain raise the PLL's ``EN`` after two reference cycles. ``LOCK`` is synchronized on the PLL's own clock ahead of the root clock gate, which opens once lock is seen; the core reset is held while the synchronized lock is low. With ``test_mode`` at 1 every reset comes from ``rst_n`` alone through the same synchronizers, the root gate is forced open, and ``EN`` is held low.
+In func, ``EN`` rises at the fourth rising ``ref_clk`` edge after ``rst_n`` rises (the reference reset synchronizer, then two more flops). ``LOCK`` is synchronized on the PLL's own clock ahead of the root clock gate, which opens once lock is seen; the core reset is held while the synchronized lock is low. With ``test_mode`` at 1 every reset comes from ``rst_n`` alone through the same synchronizers, the root gate is forced open, and ``EN`` is held low.
 
 Crossings: ``host_rx_clk`` to ``clk_core`` (Gray write pointer of the packet queue, and the queue words qualified by it), ``clk_core`` to ``host_rx_clk`` (Gray read pointer and the core-in-reset flag), ``clk_ref`` to ``clk_core`` (PLL enable and lock), and the asynchronous ``LOCK`` and ``rst_n``. Each is bounded by one core period.
 
@@ -270,12 +272,12 @@ The tree as built (``flow/cts.tcl``, ``flow/grt.tcl``) has three parts. The core
 Combiner loop
 ~~~~~~~~~~~~~
 
-From the last despread value to the last weight write and the decision: pass 1 tail about 16 cycles, the divider 24 cycles plus about 10 for the decision and the gain, pass 2 256 cycles plus one wait for each arriving value of the next job (about 35 at four lanes, 70 at eight), and about 10 cycles of pipeline. That is about 370 cycles at four lanes and 400 at eight, against 560.
+From the last despread value to the last weight write and the decision: pass 1 tail about 16 cycles, the divider 24 cycles plus about 10 for the decision and the gain, pass 2 256 cycles plus one wait for each arriving value of the next job (about 35 at four lanes, 70 at eight), and about 10 cycles of pipeline. That is about 370 cycles at four lanes and 400 at eight. A full output queue adds at most 104 cycles, which gives 504 at eight lanes against 560.
 
 IR drop
 ~~~~~~~
 
-The limit is 3% of 1.2 V, 36 mV, on each of VDD, VSS, VDDA and VSSA. VDDA carries only the PLL's 3 mA, so its straps from the analog pad are sized for electromigration rather than drop. The core grid is fed from four VDD and four VSS pads, one pair on each side, through the core ring on the two top metals.
+The limit is 3% of 1.2 V, 36 mV, on each of VDD, VSS, VDDA and VSSA. VDDA carries only the PLL's 3 mA, so its straps from the analog pad are sized for electromigration rather than drop. The core grid is fed through the core ring on the two top metals from one VDD and one VSS pad on the west and east sides, a VDD pad alone on the north side, and a VDD pad with two VSS pads on the south side.
 
 Scan
 ----

@@ -80,7 +80,7 @@ reason = "Input queue words are written in the RX domain and read by the core on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_host_link.u_queue.rd_*", "u_core.u_host_link.core_active"]
-reason = "Core to RX domain: the input queue's Gray read pointer (synthesis may keep a bit on its binary twin) and the core-active flag, each through a two-flop synchronizer."
+reason = "Core to RX domain: the input queue's read pointer, a single Gray register, and the core-active flag, each through a two-flop synchronizer."
 
 [[crossing]]
 scheme = "reset"
