@@ -53,6 +53,18 @@ foreach name $clock_root_cells {
   $inst setPlacementStatus PLACED
   set root_x [expr {[[$inst getBBox] xMax] + round(2 * $dbu)}]
 }
+
+# The lock synchronizer's output drives the root gate, which is dont_touch, so no buffer can go on that net.
+# Its flops stand below the root cells rather than where the placer left them.
+set sync_x [expr {$pll_clk_x - round(10 * $dbu)}]
+set sync_y [expr {$root_y - 2 * $row_height}]
+foreach name {u_core.u_clock_reset.u_lock_sync.meta$_DFF_PN0_ u_core.u_clock_reset.u_lock_sync.q$_DFF_PN0_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "lock synchronizer flop $name not found" }
+  $inst setLocation $sync_x $sync_y
+  $inst setPlacementStatus PLACED
+  set sync_x [expr {[[$inst getBBox] xMax] + round(2 * $dbu)}]
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 # The tree builder otherwise moves the root gate to the sinks' centre and clones the mux there, which put
