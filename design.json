@@ -49,11 +49,11 @@
       "+test=delays",
       "+test=reset_core",
       "+test=skips",
-      "+test=reset_link",
-      "+test=reset_lock",
-      "+test=acquisition",
-      "+test=reset_all",
-      "+test=reset_sweep +verilator+rand+reset+2"
+      "+test=reset_link,reset_lock",
+      "+test=acquisition,reset_all",
+      "+test=reset_sweep +verilator+rand+reset+2",
+      "+test=loop_still,loop_doppler",
+      "+test=skip_burst"
     ]
   },
   "spec": "doc/interface.rst",

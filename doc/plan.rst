@@ -381,8 +381,14 @@ The clock tree, global route and ECO stages add three settings of their own, whi
      - packets during PLL acquisition dropped and counted, framing errors, interrupt, write masks
    * - ``reset_all``
      - ``rst_n`` at its minimum length at a random time in mid-traffic, then a full restart and an access right after
+   * - ``reset_sweep``
+     - 558 reset placements from a random start of every flop and SRAM word, each reset of the interface note's table alone and together against every transfer between clocks, with an access right after each
+   * - ``loop_still``, ``loop_doppler``
+     - four users over two paths per element with the Doppler loop on from the start, without Doppler and with 0.136% Doppler and the matching rate word; DOPPLER read every 100 us and held within 3 and 4 of the written value, every data decision equal to the transmitted symbol
+   * - ``skip_burst``
+     - eight users whose symbols age past the skip limit together, then ``run`` set with 20 reads at 480 ns behind it; each user's packets in order with no gap, every response, ``STATUS`` 0x08 and ``irq`` low with only ``tx_overflow`` enabled
 
-Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 29 of 30 drawn mutants and 18 of 20 control mutants. Three survivors cannot be seen at the pins: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and the full weight clear after a core reset is covered by each user's own clear at enable.
+A run may name several tests, each from its own power-up, so that the bench keeps to twelve runs: ``reset_link`` runs with ``reset_lock``, ``acquisition`` with ``reset_all``, and ``loop_still`` with ``loop_doppler``. Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 29 of 30 drawn mutants and 18 of 20 control mutants. Three survivors cannot be seen at the pins: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and the full weight clear after a core reset is covered by each user's own clear at enable.
 
 Release 1.0
 -----------

@@ -47,6 +47,7 @@ class Path:
     delay: float                 # resampled samples
     gain: complex
     angle: float                 # radians from broadside
+    scattered: bool = False      # own random carrier phase on every element
 
 
 @dataclass
@@ -89,6 +90,8 @@ def make_symbols(modem, first_symbol, count, rng):
 
 
 def element_gains(rng, path):
+    if path.scattered:
+        return path.gain * np.exp(2j * np.pi * rng.random(arx.ELEMENTS))
     spread = 1 + 0.15 * rng.standard_normal(arx.ELEMENTS)
     return path.gain * spread
 
@@ -201,11 +204,20 @@ class TimingDependence(Exception):
     pass
 
 
-def run_session(adc, packets, end_frame, reset_frame=None, after_reset=False):
-    """Runs one session under every timing; returns the nominal core, its packets and the
-    lowest and highest final rate word over the timings."""
+def user_sequences(packets):
+    sequences = {}
+    for packet in packets:
+        sequences.setdefault(arx.split_packet(packet)['user'], []).append(packet)
+    return sequences
+
+
+def run_session(adc, packets, end_frame, reset_frame=None, after_reset=False, compare='packets', timings=None):
+    """Runs one session under every timing; returns the nominal core, its packets, the lowest and
+    highest final rate word over the timings, and every core. compare is 'packets' for the whole list,
+    'decisions' for the list without y, or 'users' for each user's own list in any order between users."""
+    timings = timings or TIMINGS
     results = []
-    for timing in TIMINGS:
+    for timing in timings:
         core = arx.Core(adc, packets, timing, end_frame=end_frame, after_reset=after_reset)
         until = None
         if reset_frame is not None:
@@ -214,18 +226,24 @@ def run_session(adc, packets, end_frame, reset_frame=None, after_reset=False):
         results.append(core)
     nominal = results[0]
     reference = [packet for _, packet in nominal.decisions]
-    for timing, core in zip(TIMINGS[1:], results[1:]):
+    for timing, core in zip(timings[1:], results[1:]):
         other = [packet for _, packet in core.decisions]
-        if other != reference:
-            first = next((n for n, (a, b) in enumerate(zip(reference, other)) if a != b), min(len(reference), len(other)))
-            raise TimingDependence(f'packets differ under {timing} from packet {first} '
-                                   f'({len(reference)} against {len(other)})')
+        if compare == 'users':
+            if user_sequences(other) != user_sequences(reference):
+                raise TimingDependence(f'the packets of a user differ under {timing}')
+        else:
+            shift = 32 if compare == 'decisions' else 0
+            if [p >> shift for p in other] != [p >> shift for p in reference]:
+                first = next((n for n, (a, b) in enumerate(zip(reference, other)) if a >> shift != b >> shift),
+                             min(len(reference), len(other)))
+                raise TimingDependence(f'packets differ under {timing} from packet {first} '
+                                       f'({len(reference)} against {len(other)})')
         if core.skips != nominal.skips or core.regs.status != nominal.regs.status:
             raise TimingDependence(f'SKIPS or STATUS differ under {timing}')
         if np.sign(core.dop) != np.sign(nominal.dop):
             raise TimingDependence(f'the rate word ends on the other side of zero under {timing}')
     rates = [core.dop for core in results]
-    return nominal, reference, (min(rates), max(rates))
+    return nominal, reference, (min(rates), max(rates)), results
 
 
 def reset_time(frame, timing):
@@ -266,7 +284,7 @@ def adc_line(row):
     return ''.join(f'{int(value) & 0xFFFF:04X}' for value in reversed(row))
 
 
-def write_case(name, adc, config, expect, meta, rate_range=None):
+def write_case(name, adc, config, expect, meta, rate_range=None, extra=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, 'adc.hex'), 'w') as handle:
@@ -281,6 +299,9 @@ def write_case(name, adc, config, expect, meta, rate_range=None):
     if rate_range is not None:
         with open(os.path.join(folder, 'rate.hex'), 'w') as handle:
             handle.writelines(f'{rate & 0xFFFF:04X}\n' for rate in rate_range)
+    for file_name, lines in (extra or {}).items():
+        with open(os.path.join(folder, file_name), 'w') as handle:
+            handle.writelines(line + '\n' for line in lines)
     with open(os.path.join(folder, 'meta.txt'), 'w') as handle:
         handle.write(meta.rstrip() + '\n')
     with open(os.path.join(folder, 'README.txt'), 'w') as handle:
@@ -315,6 +336,11 @@ class Run:
     seed: int = 1
     loop_frame: int = None         # CTRL.loop_en set once every decision's samples are written
     notes: list = field(default_factory=list)
+    run_ctrl: int = RUN_ROTATE     # CTRL while running
+    settings_reason: str = None
+    compare: str = 'packets'       # see run_session
+    timings: list = None           # the generator's timings when None
+    tracking: bool = False         # CTRL.loop_en set from the start, under every decision
 
 
 SETTINGS = dict(MU=0x8000, DELTA=0x0100, DEC_AMP=0x1000)
@@ -361,16 +387,20 @@ def build(run):
     figures = []
     for number, (packets, reset) in enumerate(zip(run.sessions, session_limits(run))):
         body = [p for p in packets if p[1] != arx.OP_RESET]
-        core, decisions, rate_range = run_session(adc, body, run.end_frame, reset, after_reset=number > 0)
+        core, decisions, rate_range, cores = run_session(adc, body, run.end_frame, reset, after_reset=number > 0,
+                                                         compare=run.compare, timings=run.timings)
         if reset is not None:
             check_reset_margin(core, reset)
         if run.loop_frame is not None:
             check_loop_margin(core, run.loop_frame)
+        track = tracking_figures(adc, body, run.end_frame, cores) if run.tracking else None
         expect += decisions
         config += packets
         history = float_history(adc, core.positions, core.regs.rotate_en)
         float_decisions = float_receiver(history, core.finished_jobs, run.settings)
         compared, errors, float_errors, evm, float_evm = symbol_errors(core, run.modems, float_decisions)
+        if run.tracking and errors:
+            raise ValueError(f'{errors} of {compared} data decisions differ from the transmitted symbols')
         uncompensated = None
         if run.doppler:
             plain = float_history(adc, [(k + 1, 0) for k in range(len(core.positions))], 0)
@@ -383,8 +413,74 @@ def build(run):
                             skips=core.skips, status=core.regs.status, rejected=core.rejected_writes,
                             wait=max(waits, default=0), age=max(ages, default=0),
                             admission_age=max(admission_ages, default=0), jobs=core.finished_jobs, core=core,
-                            dop=core.dop, integ=core.integ, rate_range=rate_range))
+                            dop=core.dop, integ=core.integ, rate_range=rate_range, track=track,
+                            sent=sent_symbols(core, run.modems)))
     return adc, clipped, config, expect, figures
+
+
+def sent_symbols(core, modems):
+    """Transmitted symbol of every decision, coded as its decision bits."""
+    by_user = {m.user: m for m in modems}
+    return [by_user[job.user].symbols[(job.b - by_user[job.user].phase) // arx.SYMBOL_SAMPLES]
+            for job in core.finished_jobs]
+
+
+def written_rate(packets):
+    """The last value written to DOPPLER."""
+    values = [arx.to_signed(data, 16) for _, opcode, address, data in packets
+              if opcode == arx.OP_WRITE and address == arx.DOPPLER]
+    return values[-1] if values else 0
+
+
+def tracking_figures(adc, packets, end_frame, cores):
+    """The loop under every timing: err of each update, the largest running sum of err, how far the
+    rate word leaves its written value, and the leading decisions whose samples are all written
+    before the first update, whose y the loop cannot reach."""
+    written = written_rate(packets)
+    nominal = cores[0]
+    largest_err = largest_sum = deviation = 0
+    rounding = 0.5                 # distance of the last update from a rounding step
+    first_update = None
+    updates = negative = 0
+    for core in cores:
+        kp, ki = core.regs.kp, core.regs.ki
+        integ = written << arx.LOOP_FRACTION
+        total = 0
+        for job in core.finished_jobs:
+            if job.skip:
+                continue
+            result = job.result
+            err = (result.energy_late - result.energy_early) >> 16
+            integ, dop = arx.doppler_update(integ, result.energy_early, result.energy_late, kp, ki)
+            exact_rate = integ / 2 ** arx.LOOP_FRACTION + err / 2 ** kp
+            total += err
+            if core is nominal:
+                updates += 1
+                negative += err < 0
+            largest_err = max(largest_err, abs(err))
+            largest_sum = max(largest_sum, abs(total))
+            deviation = max(deviation, abs(dop - written))
+        if dop != core.dop:
+            raise ValueError(f'replayed loop ends at {dop}, the model at {core.dop}')
+        rounding = min(rounding, abs(exact_rate - np.floor(exact_rate) - 0.5))
+        before = arx.Core(adc, packets, core.timing, end_frame=end_frame).run(core.decisions[0][0])
+        first_update = before.written if first_update is None else min(first_update, before.written)
+
+    exact = 0
+    for job, (_, packet) in zip(nominal.finished_jobs, nominal.decisions):
+        if job.b + max(job.delays) + 60 >= first_update:
+            break
+        exact += 1
+    for core in cores[1:]:
+        if [p for _, p in core.decisions[:exact]] != [p for _, p in nominal.decisions[:exact]]:
+            raise TimingDependence('a decision made before the first loop update differs between timings')
+    bound = largest_sum / 2 ** nominal.regs.ki + largest_err / 2 ** nominal.regs.kp + 0.5
+    low, high = min(core.dop for core in cores), max(core.dop for core in cores)
+    if not high < written:
+        raise ValueError(f'the loop leaves the rate word at {low} to {high}, not below its written value {written}')
+    return dict(written=written, largest_err=largest_err, largest_sum=largest_sum, deviation=deviation,
+                bound=bound, tolerance=int(np.ceil(bound)) + 1, exact=exact, first_update=first_update,
+                kp=nominal.regs.kp, ki=nominal.regs.ki, rounding=rounding, updates=updates, negative=negative)
 
 
 def check_reset_margin(core, reset):
@@ -427,11 +523,11 @@ def describe(run, adc, clipped, config, expect, figures):
                  f'{snr_figures(run):.1f} dB at one converter, {clipped} clipped samples.')
     if run.doppler:
         dop = round(2 ** 20 * (1 / (1 + run.doppler) - 1))
-        lines.append(f'Doppler: compression a = {run.doppler:+.4f} on the passband signal, DOPPLER = {dop} '
+        lines.append(f'Doppler: compression a = {run.doppler:+.6g} on the passband signal, DOPPLER = {dop} '
                      f'(0x{dop & 0xFFFF:04X}).')
     lines.append(f'Registers: MU = 0x{run.settings["MU"]:X}, DELTA = 0x{run.settings["DELTA"]:X}, '
-                 f'DEC_AMP = 0x{run.settings["DEC_AMP"]:X}, CTRL = 0x{RUN_ROTATE:X} while running. '
-                 + SETTINGS_REASON)
+                 f'DEC_AMP = 0x{run.settings["DEC_AMP"]:X}, CTRL = 0x{run.run_ctrl:X} while running. '
+                 + (run.settings_reason or SETTINGS_REASON))
     lines.append('')
     lines.append('user  phase  code member  train  finger delays')
     for modem in run.modems:
@@ -463,13 +559,19 @@ def describe(run, adc, clipped, config, expect, figures):
         if run.loop_frame is not None:
             low, high = figure['rate_range']
             bound = f'exactly {low}' if low == high else f'from {low} to {high}'
-            lines.append(f'{session}rate word after the loop: {figure["dop"]} (integrator {figure["integ"]}), '
+            integ = figure['integ'] / 2 ** arx.LOOP_FRACTION
+            lines.append(f'{session}rate word after the loop: {figure["dop"]} (integrator {integ:.2f}), '
                          f'{bound} over all timings; rate.hex holds that range, which the bench compares '
                          'with DOPPLER.')
+        if figure['track'] is not None:
+            lines += tracking_lines(session, figure)
         for time, user, finger, value in figure['rejected']:
             lines.append(f'{session}rejected: DELAY[{user}][{finger}] = {value} at cycle {time}.')
     lines.append('')
-    lines.append(f'Model assumptions: the expected packets are the same under all {len(TIMINGS)} timings the '
+    same = {'packets': 'the expected packets are the same',
+            'decisions': 'the expected packets, without y, are the same',
+            'users': 'the expected packets of each user are the same'}[run.compare]
+    lines.append(f'Model assumptions: {same} under all {len(run.timings or TIMINGS)} timings the '
                  'generator tried, with four despreader lanes (jobs of 1,984 cycles), a history write 40 to 300 '
                  'cycles after the end of frame 4m + 3, a readiness scan of 0 to 300 cycles, 0 to 10 cycles '
                  'between jobs, combiner loops of 200 to 560 cycles, register writes landing from 60 cycles '
@@ -481,11 +583,46 @@ def describe(run, adc, clipped, config, expect, figures):
     return '\n'.join(lines)
 
 
+def tracking_lines(session, figure):
+    track = figure['track']
+    integ = figure['integ'] / 2 ** arx.LOOP_FRACTION
+    low, high = figure['rate_range']
+    bound = f'exactly {low}' if low == high else f'from {low} to {high}'
+    if track['exact'] == 1:
+        first = 'The first decision uses only samples written before the first loop update'
+    else:
+        first = f'The first {track["exact"]} decisions use only samples written before the first loop update'
+    return [
+        f'{session}Doppler loop: kp {track["kp"]}, ki {track["ki"]}, DOPPLER written {track["written"]}. '
+        f'{track["negative"]} of {track["updates"]} updates have a negative err. Over all timings |err| is at '
+        f'most {track["largest_err"]} and the running sum of err at most {track["largest_sum"]} in magnitude. '
+        f'The integrator keeps 16 fractional bits, so the rate word is the written value plus sum err / '
+        f'2^{track["ki"]} plus the last err / 2^{track["kp"]}, rounded, and it stays within '
+        f'{track["largest_sum"]} / {2 ** track["ki"]} + {track["largest_err"]} / {2 ** track["kp"]} + 1/2 = '
+        f'{track["bound"]:.2f} of the written value. The model moves it by at most {track["deviation"]}. '
+        f'The bench allows {track["tolerance"]} on every DOPPLER read, one unit above that bound for the '
+        f'chip\'s own schedule, and track.hex holds that tolerance.',
+        f'{session}A loop that kept whole units in its integrator and shifted err by {track["ki"]} with a floor '
+        'would lose one unit on every negative err and so leave that tolerance within a few updates.',
+        f'{session}{first} (sample {track["first_update"]}), and the bench compares y there bit for bit. The loop '
+        'moves the rate word under every later decision, which the bench compares without y. track.hex holds '
+        'that count after the tolerance, and sent.hex the transmitted symbol of every decision, coded as its '
+        'decision bits, which every data decision must equal.',
+        f'{session}rate word at the end: {figure["dop"]} (integrator {integ:.2f}), {bound} over all '
+        f'timings, with the last update {track["rounding"]:.2f} of a unit from a rounding step; rate.hex holds '
+        'that range, which the bench compares with DOPPLER.']
+
+
 def emit(run):
     adc, clipped, config, expect, figures = build(run)
     meta = describe(run, adc, clipped, config, expect, figures)
-    rate_range = figures[-1]['rate_range'] if run.loop_frame is not None else None
-    write_case(run.name, adc, config, expect, meta, rate_range)
+    rate_range = figures[-1]['rate_range'] if run.loop_frame is not None or run.tracking else None
+    extra = {}
+    if run.tracking:
+        track = figures[-1]['track']
+        extra['track.hex'] = [f'{track["tolerance"]:04X}', f'{track["exact"]:04X}']
+        extra['sent.hex'] = [f'{symbol:X}' for f in figures for symbol in f['sent']]
+    write_case(run.name, adc, config, expect, meta, rate_range, extra)
     folder = os.path.join(CASES, run.name)
     size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
     summary = ', '.join(f'{f["decisions"]} decisions, {f["skips"]} skips, {f["errors"]}/{f["compared"]} '
@@ -658,9 +795,109 @@ def skips():
                       'reads the rate word of the last update.'])
 
 
+def tracking(name, title, doppler, seed, notes=()):
+    rng = np.random.default_rng(seed)
+    bases = (10, 30, 40, 58)
+    phases = (15, 12, 16, 13)
+    modems = []
+    for user, (base, phase) in enumerate(zip(bases, phases)):
+        paths = [Path(base + 5, np.exp(2j * np.pi * rng.random()), 0.0, scattered=True),
+                 Path(base + 10, 0.85 * np.exp(2j * np.pi * rng.random()), 0.0, scattered=True)]
+        modems.append(Modem(user, phase, 3 * user + 2, paths, [base + f for f in range(16)], train=4))
+    dop = round(2 ** 20 * (1 / (1 + doppler) - 1))
+    enable = 30
+    frames = 2100
+    stop = 2110
+    packets = [write(0, arx.DOPPLER, dop & 0xFFFF)] + setup_packets(modems, SETTINGS)
+    packets += enable_packets(modems, enable) + [write(enable, arx.CTRL, RUN_LOOP_ROTATE),
+                                                  write(stop, arx.CTRL, STOP_LOOP_ROTATE)]
+    notes = list(notes) + [
+        f'Users 0 to 3 have phases {", ".join(map(str, phases))} and finger delays base + 0 to base + 15, with '
+        f'bases {", ".join(map(str, bases))}. Each user arrives over two paths at base + 5 and base + 10 samples '
+        'with gains 1.0 and 0.85, each path with its own random carrier phase on every element. The first '
+        'symbols become ready about 15 samples apart, so no symbol waits for the despreader.',
+        f'DOPPLER is the first write. CTRL is written 0x{RUN_LOOP_ROTATE:X} (run, loop and rotation) at frame '
+        f'{enable} and 0x{STOP_LOOP_ROTATE:X} at frame {stop}, which leaves the loop on, so DOPPLER then reads the '
+        'rate word of the last update. LOOP_GAIN keeps its reset value 0x0C08.',
+        'Every user sends 7 symbols, four of them training (+1, +1), so that the loop moves the rate word '
+        'under three data decisions of each user within a short run.']
+    reason = ('MU is raised from its reset value 0x1000 to 0x8000 (mu = 1/2), as in the other cases, so that '
+              'four training symbols bring the output close to DEC_AMP. DELTA and DEC_AMP keep their reset values.')
+    return Run(name, title, modems, SETTINGS, [packets], frames, stop + 300, doppler=doppler, noise=600.0,
+               seed=seed + 1, notes=notes, run_ctrl=RUN_LOOP_ROTATE, settings_reason=reason, compare='decisions',
+               tracking=True)
+
+
+def loop_still():
+    return tracking('loop_still', 'Four users over a still two-path channel with the Doppler loop on from the start.',
+                    0.0, 81)
+
+
+def loop_doppler():
+    return tracking('loop_doppler', 'Four users under a carrier Doppler of -0.136 percent with the Doppler loop on '
+                    'from the start.', -0.001357, 91,
+                    notes=['The transmitted 306 kHz carrier and the chip timing are both stretched by 1.001357, '
+                           'and DOPPLER is written with the matching rate word, 1425.'])
+
+
+def skip_burst():
+    rng = np.random.default_rng(101)
+    modems = []
+    for user in range(arx.USERS):
+        phase = 32 + 4 * user
+        nearest = (76 - phase) % arx.SYMBOL_SAMPLES
+        paths = [Path(nearest + 3 + rng.uniform(-0.25, 0.25), 1.0, rng.uniform(-0.3, 0.3)),
+                 Path(nearest + 10 + rng.uniform(-0.25, 0.25), 0.6 * np.exp(2j * np.pi * rng.random()),
+                      rng.uniform(-0.3, 0.3)),
+                 Path(nearest + 400, 0.4 * np.exp(2j * np.pi * rng.random()), rng.uniform(-0.3, 0.3))]
+        fingers = [nearest + k for k in range(15)] + [nearest + 400]
+        modems.append(Modem(user, phase, user + 1, paths, fingers, train=3))
+    enable = 30
+    halt = 2350
+    release = 3088
+    stop = 3360
+    frames = stop + 8
+    reads = [(release, arx.OP_READ, arx.CTRL if n % 2 == 0 else arx.ID, 0) for n in range(20)]
+    packets = setup_packets(modems, SETTINGS) + [write(enable, arx.IRQ_EN, 0x10)] + enable_packets(modems, enable)
+    packets += [write(enable, arx.CTRL, 1), write(halt, arx.CTRL, 0), write(release, arx.STATUS, 0x1F),
+                write(release, arx.CTRL, 1)] + reads + [write(stop, arx.CTRL, 0)]
+    paced = [arx.Timing(admission_gap=gap, skip_delay=delay, skip_in_order=in_order, packet_shift=shift,
+                        history=history, scan=scan)
+             for gap, delay, in_order in ((146, 52, True), (200, 600, False), (300, 300, True), (300, 1500, True))
+             for shift, history, scan in ((-60, 300, 300), (192, 40, 0))]
+    notes = [
+        'Users 0 to 7 have phases 32 to 60 in steps of 4 and 16 finger delays, 15 from the nearest path on and '
+        'one 400 samples later, so that phase plus smallest delay is 76 for every user. A symbol is ready 461 '
+        f'samples after its oldest sample and passes the skip limit of {arx.SKIP_AGE} samples 45 samples later, '
+        'so the symbols of all users become ready, and later stale, with the same samples.',
+        'IRQ_EN is written 0x10 (tx_overflow alone) and CTRL 0x1 (run, no rotation). The first symbols of all '
+        f'users are despread one after another, and CTRL is written 0 at frame {halt}, after the eighth decision.',
+        f'At frame {release} STATUS is written 0x1F and CTRL 0x1, and right after them come 20 reads of CTRL and '
+        'ID in turn, one every 480 ns. Symbols 1 to 3 of every user are then past the skip limit, the newest by '
+        '2 samples, and symbol 4 becomes ready 16 samples later. The 24 skip packets and the 20 read responses '
+        'must all leave through the output queue. The reads never come faster than one in 48 core cycles, so '
+        'no packet may be dropped, STATUS.tx_overflow stays 0 and irq stays low.',
+        'Symbol 4 of the eight users is then despread one after another, the last 497 samples behind the write '
+        f'index at admission, and CTRL is written 0 at frame {stop}, after the last of these admissions and '
+        'before symbol 5 becomes ready.',
+        'The model admits the next symbol within 10 cycles of a skip and makes the skip packet within 40. The '
+        'chip admits the next symbol only after a readiness scan, which may take 300 cycles, and holds a skip '
+        'packet while read responses or a despread decision take the output queue. The generator therefore '
+        'also tries admissions up to 300 cycles apart and skip packets held up to 1,500 cycles, and the packets '
+        'of each user stay the same. At 400 cycles per admission symbol 4 of user 7 would be skipped. Skip '
+        'packets may leave after despread decisions of other users, so the bench compares the packets of each '
+        'user in order and not the order between users.']
+    reason = ('MU is 0x8000 (mu = 1/2) as in the other cases, so that symbol 4 of each user is decided right with '
+              'the weights of symbol 0 alone. DELTA and DEC_AMP keep their reset values.')
+    return Run('skip_burst', 'Eight users whose waiting symbols are all skipped at once, beside a train of reads.',
+               modems, SETTINGS, [packets], frames, stop + 300, seed=102, notes=notes, run_ctrl=1,
+               settings_reason=reason, compare='users', timings=TIMINGS + paced)
+
+
 def main(names):
     builders = {'workload': workload, 'doppler': doppler, 'bypass': bypass, 'spread': spread,
-                'delays': delays, 'reset_core': reset_core, 'skips': skips}
+                'delays': delays, 'reset_core': reset_core, 'skips': skips, 'loop_still': loop_still,
+                'loop_doppler': loop_doppler, 'skip_burst': skip_burst}
     for name in names or builders:
         emit(builders[name]())
 

@@ -288,6 +288,115 @@ module dochart_arx_tb;
              u_converters.lines, config_count, u_monitor.expected_count);
   endtask
 
+  // DECISIONS JUDGED BY THE BENCH
+  // A loop run's y depends on the schedule, and the skip burst leaves the order between users free, so
+  // the bench judges those decisions itself at their last nibble, half a host_tx_clk period before the
+  // monitor takes the packet, and gives the monitor the packet to compare in its place.
+  localparam int MAX_DECISIONS = 4096;
+
+  bit decisions_only = 0;        // y compared for the first exact_count decisions alone
+  bit by_user = 0;               // each user's packets in order, any order between users
+  int exact_count = 0;
+  int rate_tolerance = 0;
+  logic [4:0] sent [MAX_DECISIONS];      // bit 4 marks a line that the file did not give
+  logic [47:0] planned [MAX_DECISIONS];
+  int user_places [8][$];
+  int user_next [8];
+  int user_last_count [8];
+  logic [47:0] tx_packet;
+  int tx_nibbles = 0;
+
+  // Tolerance of DOPPLER, decisions compared with y, and the transmitted symbols
+  task automatic load_tracking();
+    logic [16:0] track [2];
+    track[0] = '1;
+    track[1] = '1;
+    $readmemh({case_directory, "/track.hex"}, track);
+    if (track[0][16] || track[1][16])
+      fail($sformatf("%s/track.hex gives no tolerance and count", case_directory));
+    rate_tolerance = int'(track[0][15:0]);
+    exact_count = int'(track[1][15:0]);
+    for (int i = 0; i < MAX_DECISIONS; i++)
+      sent[i] = '1;
+    $readmemh({case_directory, "/sent.hex"}, sent);
+    for (int i = 0; i < u_monitor.expected_count; i++)
+      if (sent[i][4]) begin
+        fail($sformatf("%s/sent.hex gives %0d symbols for %0d decisions", case_directory, i,
+                       u_monitor.expected_count));
+        break;
+      end
+    if (total_errors() > 0)
+      finish_run();
+  endtask
+
+  task automatic plan_by_user();
+    for (int u = 0; u < 8; u++) begin
+      user_places[u].delete();
+      user_next[u] = 0;
+      user_last_count[u] = 0;
+    end
+    for (int i = 0; i < u_monitor.expected_count; i++) begin
+      planned[i] = u_monitor.expected[i];
+      user_places[planned[i][46:44]].push_back(i);
+    end
+  endtask
+
+  function automatic void judge_by_user(logic [47:0] packet);
+    int user;
+    logic [47:0] expected;
+    user = int'(packet[46:44]);
+    if (packet[43] && (packet[41:40] != 2'b00 || packet[31:0] != 32'h0))
+      fail($sformatf("skip packet with decision bits or y: %h (%s)", packet, u_monitor.fields(packet)));
+    if (user_next[user] == 0 && packet[39:32] != 8'd0)
+      fail($sformatf("first decision of user %0d has symbol count %0d", user, packet[39:32]));
+    if (user_next[user] > 0 && packet[39:32] != 8'(user_last_count[user] + 1))
+      fail($sformatf("user %0d symbol count %0d follows %0d", user, packet[39:32], user_last_count[user]));
+    user_last_count[user] = int'(packet[39:32]);
+
+    if (user_next[user] >= user_places[user].size()) begin
+      fail($sformatf("extra decision of user %0d: %h (%s)", user, packet, u_monitor.fields(packet)));
+    end
+    else begin
+      expected = planned[user_places[user][user_next[user]]];
+      if (packet != expected)
+        fail($sformatf("decision %0d of user %0d is %h (%s), expected %h (%s)", user_next[user], user, packet,
+                       u_monitor.fields(packet), expected, u_monitor.fields(expected)));
+    end
+    user_next[user]++;
+
+    if (u_monitor.next_expected < u_monitor.expected_count)
+      u_monitor.expected[u_monitor.next_expected] = packet;
+  endfunction
+
+  // The monitor compares the fields in order; the bench adds the transmitted symbol
+  function automatic void judge_without_y(logic [47:0] packet);
+    int index;
+    index = u_monitor.next_expected;
+    if (index >= u_monitor.expected_count)
+      return;
+    if (index >= exact_count && packet[47:32] == u_monitor.expected[index][47:32])
+      u_monitor.expected[index][31:0] = packet[31:0];
+    if (!packet[43] && !packet[42] && packet[41:40] != sent[index][1:0])
+      fail($sformatf("user %0d decided %b for symbol count %0d, transmitted %b", packet[46:44], packet[41:40],
+                     packet[39:32], sent[index][1:0]));
+  endfunction
+
+  always @(negedge host_tx_clk) begin
+    if (!host_tx_valid) begin
+      tx_nibbles = 0;
+    end
+    else begin
+      tx_packet = {tx_packet[43:0], host_tx_d};
+      tx_nibbles++;
+      if (tx_nibbles == 12 && !tx_packet[47]) begin
+        if (by_user)
+          judge_by_user(tx_packet);
+        else if (decisions_only)
+          judge_without_y(tx_packet);
+      end
+    end
+  end
+
   // One case run lasts about its frames; replays and slow starts get three times that.
   function automatic void set_deadline(int passes);
     deadline = $realtime + 3.0 * passes * u_converters.lines * 96 * core_period + 2.0e6;
@@ -775,7 +884,7 @@ module dochart_arx_tb;
   // Packets sent restarts_before the PLL has a reference are dropped and counted
   task automatic run_acquisition();
     logic [31:0] data;
-    deadline = 1.0e6;
+    deadline = $realtime + 1.0e6;
     power_up(0, 3000.0, 5);
     expect_read(RX_DROPS, 32'd5, "RX_DROPS right after acquisition");
 
@@ -842,6 +951,92 @@ module dochart_arx_tb;
     start_player();
     wait_case_end();
     end_checks(0, 0);
+  endtask
+
+  // LOOP TRACKING
+  // The loop is on from the start. DOPPLER is read every 100 us and must stay within the case's
+  // tolerance of the value written, and every data decision must equal the transmitted symbol.
+  localparam realtime RATE_READ_PERIOD = 100000.0;
+  localparam int RATE_READS_MIN = 10;
+
+  bit rate_watch_stop;
+  bit rate_watch_done;
+  int rate_reads;
+
+  task automatic watch_rate();
+    logic [31:0] data;
+    int written;
+    int offset;
+    while (!u_shadow.written[DOPPLER])
+      #1000;
+    written = int'($signed(u_shadow.value[DOPPLER][15:0]));
+    while (!rate_watch_stop) begin
+      #(RATE_READ_PERIOD);
+      if (!rate_watch_stop) begin
+        read_register(DOPPLER, data);
+        rate_reads++;
+        offset = int'($signed(data[15:0])) - written;
+        if (offset > rate_tolerance || offset < -rate_tolerance || data[31:16] != 0)
+          fail($sformatf("DOPPLER reads %0d, %0d from the written %0d, beyond the tolerance of %0d",
+                         $signed(data[15:0]), offset, written, rate_tolerance));
+      end
+    end
+    rate_watch_done = 1;
+  endtask
+
+  task automatic run_tracking(string name);
+    load_case(name);
+    load_tracking();
+    set_deadline(1);
+    power_up(0, 0, 0);
+    decisions_only = 1;
+    rate_watch_stop = 0;
+    rate_watch_done = 0;
+    rate_reads = 0;
+    start_player();
+    fork
+      watch_rate();
+    join_none
+
+    wait_case_end();
+    rate_watch_stop = 1;
+    wait (rate_watch_done);
+    if (rate_reads < RATE_READS_MIN)
+      fail($sformatf("%0d DOPPLER reads while the loop ran, at least %0d needed", rate_reads, RATE_READS_MIN));
+    end_checks(0, 0);
+    decisions_only = 0;
+  endtask
+
+  // SKIP BURST
+  // Only STATUS.tx_overflow is enabled, and nothing may set it
+  bit irq_watch = 0;
+
+  always @(posedge irq)
+    if (irq_watch)
+      fail("irq rose with STATUS.tx_overflow alone enabled");
+
+  task automatic run_skip_burst();
+    logic [31:0] status;
+    load_case("skip_burst");
+    plan_by_user();
+    set_deadline(1);
+    power_up(0, 0, 0);
+    by_user = 1;
+    irq_watch = 1;
+    start_player();
+    wait_case_end();
+
+    for (int u = 0; u < 8; u++)
+      if (user_next[u] != user_places[u].size())
+        fail($sformatf("user %0d sent %0d decisions, expected %0d", u, user_next[u], user_places[u].size()));
+    read_register(STATUS, status);
+    if (status !== 32'h8)
+      fail($sformatf("STATUS reads 0x%02h after the skips, expected 0x08 (symbol_skip alone)", status));
+    if (irq !== 1'b0)
+      fail($sformatf("irq is %b after the skips", irq));
+    end_checks(0, 0);
+    irq_watch = 0;
+    by_user = 0;
   endtask
 
   // RESET SWEEP
@@ -1777,24 +1972,7 @@ module dochart_arx_tb;
   endtask
 
   // TEST SELECTION
-  initial begin
-    string test;
-    string period_text;
-    $timeformat(-9, 1, " ns", 12);
-    rst_n = 1;
-    test_mode = 0;
-    scan_en = 0;
-    scan_in = 0;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if ($value$plusargs("period_ns=%s", period_text))
-      core_period = period_text.atoreal();
-    if (!$value$plusargs("seed=%d", random_state))
-      random_state = 1;
-    random_state = random_state * 2654435761 | 1;
-    void'($value$plusargs("cases=%s", cases_dir));
-    $display("run %s, core clock %.3f ns", test, core_period);
-
+  task automatic run_test(string test);
     case (test)
       "workload":    run_case("workload", 0, 1, 0);
       "bypass":      run_case("bypass", 1, 0, 0);
@@ -1807,6 +1985,12 @@ module dochart_arx_tb;
         loop_direction = -1;
         run_case("skips", 0, 0, 1);
       end
+      "loop_still", "loop_doppler": begin
+        // Paths on fingers 5 and 10 with gains 1.0 and 0.85 leave more weight energy early
+        loop_direction = -1;
+        run_tracking(test);
+      end
+      "skip_burst":  run_skip_burst();
       "reset_link":  run_reset_link();
       "reset_lock":  run_reset_lock();
       "acquisition": run_acquisition();
@@ -1814,6 +1998,51 @@ module dochart_arx_tb;
       "reset_sweep": run_reset_sweep();
       default:       fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  // A later test of the same run starts from its own power-up
+  task automatic between_tests();
+    generation++;
+    lock_expected = 0;
+    irq_low_required = 0;
+    tx_quiet_required = 0;
+    drops_expected = 0;
+    rx_drop_status = 0;
+    loop_direction = 0;
+    verify_first_write = 0;
+    u_monitor.new_session(0);
+    #1000;
+  endtask
+
+  initial begin
+    string tests;
+    string period_text;
+    int start;
+    $timeformat(-9, 1, " ns", 12);
+    rst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if ($value$plusargs("period_ns=%s", period_text))
+      core_period = period_text.atoreal();
+    if (!$value$plusargs("seed=%d", random_state))
+      random_state = 1;
+    random_state = random_state * 2654435761 | 1;
+    void'($value$plusargs("cases=%s", cases_dir));
+    $display("run %s, core clock %.3f ns", tests, core_period);
+
+    // Tests named with commas between them run in turn
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        if (start > 0)
+          between_tests();
+        $display("%0t: test %s", $time, tests.substr(start, i - 1));
+        run_test(tests.substr(start, i - 1));
+        start = i + 1;
+      end
     finish_run();
   end
 
