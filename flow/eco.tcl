@@ -102,6 +102,8 @@ repair_timing -setup -repair_tns 100 -max_passes 4 -skip_buffering -skip_gate_cl
 # pin is known, ahead of the hold repair, which then sees the faster paths.
 source flow/eco_buffers.tcl
 eco_clock_sink_buffers
+eco_sram_clock_buffers
+eco_port_register_clocks
 eco_weak_driver_buffers
 report_worst_slack -max
 report_tns

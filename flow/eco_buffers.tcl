@@ -219,3 +219,132 @@ proc eco_weak_driver_round {round} {
   report_worst_slack -max
   return [expr {$resized + $inserted}]
 }
+
+# SRAM CLOCK PINS
+# The clock tree stage hangs each SRAM clock pin on an early tree net, which can be far from the pin. A pin
+# whose slew at slow exceeds $eco_sram_clock_slew gets a buffer of its own beside the tree buffer, so that the
+# long wire is driven by a buffer with no other load (run r11: u_core.desp0 A_CLK, 660 um away, 0.71 ns
+# against the SRAM's 0.595 ns).
+set eco_sram_clock_slew 0.45
+set eco_sram_clock_cell sg13g2_buf_16
+
+proc eco_sram_clock_buffers {} {
+  global eco_sram_clock_slew eco_sram_clock_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        error "eco buffers: SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] is not in the timing graph"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $eco_sram_clock_slew} continue
+      set drivers [eco_net_driver $net]
+      if {[llength $drivers] != 1} {
+        error "eco buffers: SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] has [llength $drivers] drivers"
+      }
+      set driver [lindex $drivers 0]
+      lassign [eco_pin_xy $driver] dx dy
+      lassign [eco_pin_xy $iterm] sx sy
+      set name eco_sramclk_$count
+      set buffer [eco_new_buffer $eco_sram_clock_cell $name $dx [expr {$dy + ($sy < $dy ? -4 : 4) * $dbu}]]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      $new_net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $iterm connect $new_net
+      eco_estimate_wire $net
+      eco_estimate_wire $new_net
+      puts [format "eco buffers: SRAM clock pin %s/%s, slew %.3f ns at slow, %.0f um from %s, gets %s" \
+        [$inst getName] [[$iterm getMTerm] getName] $slew [expr {double(abs($sx - $dx) + abs($sy - $dy)) / $dbu}] \
+        [[$driver getInst] getName] $name]
+      incr count
+    }
+  }
+  puts "eco buffers: $count SRAM clock pins over $eco_sram_clock_slew ns got a buffer"
+  return $count
+}
+
+# LATE PORT REGISTERS
+# Sign-off holds the clock arrival of every register on the core clock that takes an input or drives an output
+# within 0.5 ns of their mean. The clock tree stage delays early ones; a late one here moves its clock pin up
+# the tree, one buffer at a time, until it is within $eco_port_late of the mean (run r11: the scan chain head
+# u_core.u_capture.sum_q[59], 0.63 ns after the mean).
+set eco_port_late 0.30
+set eco_port_levels 3
+
+proc eco_port_register_clocks {} {
+  global eco_port_late eco_port_levels
+  set data_inputs [get_ports {adc_sdo* host_rx_valid host_rx_d* scan_in*}]
+  set port_insts {}
+  foreach pin [concat [get_fanin -to [all_outputs] -startpoints_only -flat] [get_fanout -from $data_inputs -endpoints_only -flat]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL"} { lappend port_insts [[$iterm getInst] getName] }
+  }
+  set port_pins {}
+  foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getInst] getName] in $port_insts} { lappend port_pins $pin }
+  }
+  if {[llength $port_pins] == 0} {
+    error "eco buffers: no port register on clk_core"
+  }
+  set mean [eco_mean_arrival $port_pins]
+  set moved 0
+  foreach pin $port_pins {
+    set arrival [eco_clock_arrival $pin]
+    if {$arrival eq "" || $arrival <= $mean + $eco_port_late} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set start $arrival
+    for {set level 1} {$level <= $eco_port_levels && $arrival > $mean + $eco_port_late} {incr level} {
+      set net [$iterm getNet]
+      set drivers [eco_net_driver $net]
+      if {[llength $drivers] != 1} break
+      set driver_inst [[lindex $drivers 0] getInst]
+      if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+      set parent [[$driver_inst findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      eco_estimate_wire $net
+      eco_estimate_wire $parent
+      set arrival [eco_clock_arrival $pin]
+    }
+    puts [format "eco buffers: port register %s from %.3f to %.3f ns at slow, mean %.3f ns" \
+      [get_full_name $pin] $start $arrival $mean]
+    incr moved
+  }
+  puts "eco buffers: $moved port registers moved up the clock tree"
+  return $moved
+}
+
+proc eco_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc eco_mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [eco_clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco buffers: clk_core reaches none of the port registers"
+  }
+  return [expr {$sum / $count}]
+}

@@ -8,12 +8,13 @@
 # Each endpoint under $mode_hold_select in any mode and corner gets a chain of delay cells ahead of its pin (for an
 # output port, ahead of its pad's core-side pin), long enough at each corner to lift its slack there to $mode_hold_target: the
 # slow deficit against the cell's delay at slow, the typical and fast ones against its delay at fast, which is the
-# smaller of the two. An endpoint whose setup slack in this session would not keep 0.3 ns after the chain's slow
-# delay is left alone and printed. A missing report, or one without slack rows, stops the stage.
+# smaller of the two. The cells of $mode_hold_cells are tried from the slowest: a chain whose slow delay would not
+# leave 0.3 ns of setup slack in this session gives way to one of a faster cell, and an endpoint that no chain fits
+# is left alone and printed. A missing report, or one without slack rows, stops the stage.
 
 set mode_hold_select 0.02
 set mode_hold_target 0.10
-set mode_hold_cell sg13g2_dlygate4sd3_1
+set mode_hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set mode_hold_setup_keep 0.30
 
 proc mode_hold_corner_role {corner} {
@@ -107,10 +108,9 @@ proc mode_hold_arc_delay {inst corner} {
 
 # One delay cell between a load pin and its net, placed at the pin; the ECO stage legalizes it and
 # connects its supplies. insert_buffer is not used: it crashed in the detailed placer's legalization here.
-proc mode_hold_insert {load_iterm name x y} {
-  global mode_hold_cell
+proc mode_hold_insert {load_iterm name x y cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $mode_hold_cell]
+  set master [[ord::get_db] findMaster $cell]
   set net [$load_iterm getNet]
   set inst [odb::dbInst_create $block $master $name]
   set new_net [odb::dbNet_create $block ${name}_net]
@@ -124,7 +124,7 @@ proc mode_hold_insert {load_iterm name x y} {
 }
 
 proc mode_hold_repair {timing_dir} {
-  global mode_hold_select mode_hold_target mode_hold_cell mode_hold_setup_keep
+  global mode_hold_select mode_hold_target mode_hold_cells mode_hold_setup_keep
   set deficits [mode_hold_deficits $timing_dir $mode_hold_select $mode_hold_target]
   set block [ord::get_db_block]
   set chains 0
@@ -145,22 +145,27 @@ proc mode_hold_repair {timing_dir} {
     if {!$found} {
       lassign [[$load_iterm getInst] getLocation] x y
     }
-    set first [mode_hold_insert $load_iterm mode_hold_${chains}_0 $x $y]
-    set first_name [$first getName]
-    set d_slow [mode_hold_arc_delay $first_name slow]
-    set d_fast [mode_hold_arc_delay $first_name fast]
-    set count 1
-    foreach role {slow typ fast} {
-      if {![dict exists $need $role]} continue
-      set d [expr {$role eq "slow" ? $d_slow : $d_fast}]
-      set n [expr {int(ceil([dict get $need $role] / $d))}]
-      if {$n > $count} {
-        set count $n
+    set placed 0
+    foreach cell $mode_hold_cells {
+      set first [mode_hold_insert $load_iterm mode_hold_${chains}_0 $x $y $cell]
+      set first_name [$first getName]
+      set d_slow [mode_hold_arc_delay $first_name slow]
+      set d_fast [mode_hold_arc_delay $first_name fast]
+      set count 1
+      foreach role {slow typ fast} {
+        if {![dict exists $need $role]} continue
+        set d [expr {$role eq "slow" ? $d_slow : $d_fast}]
+        set n [expr {int(ceil([dict get $need $role] / $d))}]
+        if {$n > $count} {
+          set count $n
+        }
       }
-    }
-    if {$setup ne "" && $setup < 1e9 && $setup - $count * $d_slow < $mode_hold_setup_keep} {
-      puts [format "mode hold: %s left alone: %d cells (%.3f ns at slow) against %.3f ns of setup slack" \
-        $endpoint $count [expr {$count * $d_slow}] $setup]
+      if {$setup eq "" || $setup >= 1e9 || $setup - $count * $d_slow >= $mode_hold_setup_keep} {
+        set placed 1
+        break
+      }
+      puts [format "mode hold: %s: %d x %s (%.3f ns at slow) against %.3f ns of setup slack is too slow" \
+        $endpoint $count $cell [expr {$count * $d_slow}] $setup]
       # The trial cell comes out again: the load goes back on its net, and the cell and its output net go.
       set in_net [[$first findITerm A] getNet]
       set out_net [[$first findITerm X] getNet]
@@ -168,11 +173,14 @@ proc mode_hold_repair {timing_dir} {
       $load_iterm connect $in_net
       odb::dbInst_destroy $first
       odb::dbNet_destroy $out_net
+    }
+    if {!$placed} {
+      puts "mode hold: $endpoint left alone"
       incr skipped
       continue
     }
     for {set i 1} {$i < $count} {incr i} {
-      mode_hold_insert $load_iterm mode_hold_${chains}_$i $x $y
+      mode_hold_insert $load_iterm mode_hold_${chains}_$i $x $y $cell
     }
     incr chains
     incr cells $count
@@ -183,7 +191,7 @@ proc mode_hold_repair {timing_dir} {
       }
     }
     puts [format "mode hold: %s: %d x %s (%.3f ns slow, %.3f ns fast) for %s" \
-      $endpoint $count $mode_hold_cell $d_slow $d_fast [join $deficit_text ", "]]
+      $endpoint $count $cell $d_slow $d_fast [join $deficit_text ", "]]
   }
   puts "mode hold: $chains chains of $cells cells, $skipped endpoints left alone"
 }
