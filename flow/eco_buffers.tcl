@@ -296,6 +296,7 @@ proc eco_port_register_clocks {} {
   if {[llength $port_pins] == 0} {
     error "eco buffers: no port register on clk_core"
   }
+  eco_update_timing
   set mean [eco_mean_arrival $port_pins]
   set moved 0
   foreach pin $port_pins {
@@ -314,6 +315,7 @@ proc eco_port_register_clocks {} {
       $iterm connect $parent
       eco_estimate_wire $net
       eco_estimate_wire $parent
+      eco_update_timing
       set arrival [eco_clock_arrival $pin]
     }
     puts [format "eco buffers: port register %s from %.3f to %.3f ns at slow, mean %.3f ns" \
@@ -322,6 +324,14 @@ proc eco_port_register_clocks {} {
   }
   puts "eco buffers: $moved port registers moved up the clock tree"
   return $moved
+}
+
+# A worst arrival read from a vertex is the one of the last timing update, so a change of connection is
+# followed by a report, which updates the arrivals.
+proc eco_update_timing {} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
 }
 
 proc eco_clock_arrival {pin} {
