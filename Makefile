@@ -37,10 +37,15 @@ MODE_TIMING := $(foreach mode,func bypass shift,$(foreach corner,slow_1p08V_125C
 ECO_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_buffers.tcl flow/mode_hold.tcl $(FLOW)/7_route.odb $(FLOW)/7_route.spef \
   $(FLOW)/7_route_signoff/parasitics/slow_1p08V_125C.spef $(FLOW)/7_route_signoff/parasitics/fast_1p32V_m40C.spef \
   $(MODE_TIMING) $(SDC) $(VIEWS)
-FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/8_eco.odb
+HOLD_MODE_TIMING := $(foreach mode,func bypass shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+  $(FLOW)/8_eco_signoff/timing/$(mode)/$(corner)/sta.tsv))
+HOLD_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco_hold.tcl flow/mode_hold.tcl $(FLOW)/8_eco.odb \
+  $(FLOW)/8_eco_signoff/parasitics/slow_1p08V_125C.spef $(FLOW)/8_eco_signoff/parasitics/fast_1p32V_m40C.spef \
+  $(HOLD_MODE_TIMING) $(SDC) $(VIEWS)
+FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/9_hold.odb
 PICTURE_INPUTS := flow/settings.tcl flow/picture.tcl flow/picture.py $(FLOW)/4_place.odb
 
-.PHONY: flow synth floorplan pdn place cts grt route eco final picture picture-final check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts grt route eco hold final picture picture-final check-floorplan check-floorplan-fault clean-flow FORCE
 
 flow: place picture
 synth: $(FLOW)/1_synth.v
@@ -51,6 +56,7 @@ cts: $(FLOW)/5_cts.odb
 grt: $(FLOW)/6_grt.odb
 route: $(FLOW)/7_route.odb
 eco: $(FLOW)/8_eco.odb
+hold: $(FLOW)/9_hold.odb
 final: $(FLOW)/final.odb
 picture: $(FLOW)/4_place.png
 picture-final: $(FLOW)/final.png
@@ -77,6 +83,7 @@ $(FLOW)/5_cts.stamp: STAMP_INPUTS = $(CTS_INPUTS)
 $(FLOW)/6_grt.stamp: STAMP_INPUTS = $(GRT_INPUTS)
 $(FLOW)/7_route.stamp: STAMP_INPUTS = $(ROUTE_INPUTS)
 $(FLOW)/8_eco.stamp: STAMP_INPUTS = $(ECO_INPUTS)
+$(FLOW)/9_hold.stamp: STAMP_INPUTS = $(HOLD_INPUTS)
 $(FLOW)/final.stamp: STAMP_INPUTS = $(FINAL_INPUTS)
 $(FLOW)/picture.stamp: STAMP_INPUTS = $(PICTURE_INPUTS)
 
@@ -88,6 +95,7 @@ $(FLOW)/5_cts.stamp: $(CTS_INPUTS)
 $(FLOW)/6_grt.stamp: $(GRT_INPUTS)
 $(FLOW)/7_route.stamp: $(ROUTE_INPUTS)
 $(FLOW)/8_eco.stamp: $(ECO_INPUTS)
+$(FLOW)/9_hold.stamp: $(HOLD_INPUTS)
 $(FLOW)/final.stamp: $(FINAL_INPUTS)
 $(FLOW)/picture.stamp: $(PICTURE_INPUTS)
 
@@ -146,6 +154,29 @@ $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(MODE_TIMING) &: $(FLOW)/7_route.odb $(FLOW)/
 $(FLOW)/8_eco.odb: $(FLOW)/8_eco.stamp
 	$(OPENROAD) flow/eco.tcl > $(FLOW)/8_eco.log 2>&1 || { tail -40 $(FLOW)/8_eco.log; exit 1; }
 	grep -E "^(tns|wns|worst slack)|DRT-0199|ANT-000" $(FLOW)/8_eco.log | tail -12
+
+# SIGN-OFF TIMING OF THE ECO DATABASE, AND THE HOLD PASS
+# The ECO stage's own setup repair makes a few paths faster than sign-off's timing of the routed database
+# said, so sign-off times the ECO's database once more and the hold pass (flow/eco_hold.tcl) mends what it
+# finds short. As for the routed database, only the parasitics and the per-endpoint slack are required.
+ECO_VIEW := $(FLOW)/8_eco_view
+ECO_SIGNOFF := $(FLOW)/8_eco_signoff
+
+$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(HOLD_MODE_TIMING) &: \
+  $(FLOW)/8_eco.odb $(FLOW)/1_synth.v signoff/dochart_arx.toml sdc/func.sdc sdc/bypass.sdc sdc/shift.sdc \
+  sdc/common_functional.sdc sdc/common_margins.sdc
+	mkdir -p $(ECO_VIEW)
+	ln -sfn ../8_eco.odb $(ECO_VIEW)/final.odb
+	ln -sfn ../1_synth.v $(ECO_VIEW)/1_synth.v
+	signoff run signoff/dochart_arx.toml --only timing -D flow=$(abspath $(ECO_VIEW)) --out $(ECO_SIGNOFF) \
+	  -j $(SIGNOFF_JOBS) > $(FLOW)/8_eco_signoff.log 2>&1 || true
+	for f in $(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(HOLD_MODE_TIMING); do \
+	  test -s $$f || { tail -20 $(FLOW)/8_eco_signoff.log; echo "missing $$f"; exit 1; }; done
+
+$(FLOW)/9_hold.odb: $(FLOW)/9_hold.stamp
+	HOLD_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef HOLD_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  HOLD_MODE_TIMING=$(ECO_SIGNOFF)/timing $(OPENROAD) flow/eco_hold.tcl > $(FLOW)/9_hold.log 2>&1 || { tail -40 $(FLOW)/9_hold.log; exit 1; }
+	grep -E "^(tns|wns|worst slack)|mode hold: [0-9]+ chains|DRT-0199|ANT-000" $(FLOW)/9_hold.log | tail -12
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || { tail -40 $(FLOW)/final.log; exit 1; }

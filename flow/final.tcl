@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_hold.odb
 
 # HAND-OFF FILES
 write_db $build_dir/final.odb
