@@ -89,6 +89,12 @@ global_route -start_incremental
 # setup sizing and buffers then make a few other paths faster. Sign-off's timing of its database lists those
 # in every mode and corner, and each gets a short chain with a small target, so that little else moves.
 source flow/mode_hold.tcl
+# The ECO stage's chains already hold the names mode_hold_*, so this pass names its cells hold_pass_*.
+rename mode_hold_insert mode_hold_insert_named
+proc mode_hold_insert {load_iterm name x y cell} {
+  regsub {^mode_hold_} $name hold_pass_ name
+  return [mode_hold_insert_named $load_iterm $name $x $y $cell]
+}
 set mode_hold_select 0.0
 set mode_hold_target 0.05
 mode_hold_repair $::env(HOLD_MODE_TIMING)
