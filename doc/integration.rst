@@ -3,7 +3,7 @@ Dochart-ARX integration notes
 
 Dochart-ARX is a flat IHP SG13G2 chip with 68 pads. A PLL hard macro (``arx_pll``) multiplies a 23.5 MHz board reference by five to give the 117.5 MHz core clock. The core reads sixteen SAR converters in four groups of four and talks to a host over two 4-bit links. These notes cover what a board and a chip integrator need beyond the interface note, which defines the pins, protocols and resets and binds wherever the two differ. Pad places and cells are in the Dochart-ARX pinout.
 
-Measured figures name the run that produced them. Release 1.1 is commit ``bbac50c``, and its run r10 (runs folder, record r10_release) is the last full run: ``make signoff`` and ``make views`` from a clean checkout of that commit. Its layout is that of release 1.0 (commit ``67cdf42``, run r09), and every figure that r09 gave below came out the same in r10; the one change in the checks is that the antenna check now judges the nets into the PLL. The chip is **not signed off**: r10 ended SIGNOFF OPEN with 27 checks passed, open only on the routing check's row marked tool, and the open items stand in the README (Status) and in the sign-off pending list.
+Measured figures name the run that produced them. The current design is run r11 (runs folder, record r11_repair): the RTL that repairs release 1.1's four faults (commit ``aa3a690``), laid out anew at flow commit ``43ba8bb``, whose ``make signoff`` ran every check but DRC to its end. The chip is **not signed off**: DRC of r11 did not finish, the insertion delay is missed, and the routing check stays open on its row marked tool (README, Status). Release 1.1 (commit ``bbac50c``, run r10) and release 1.0 (commit ``67cdf42``, run r09) have the layout of before the repair, and their figures are kept below where r11 has none.
 
 Reference clock
 ---------------
@@ -141,7 +141,7 @@ Supplies, pads and power
 
 The voltages are those of the sign-off corners, whose pad library sets IOVDD. Note that the north side has one VDD pad and no VSS, IOVDD or IOVSS pad, so its 14 signal pads are fed through the pad ring from the supply pads of the other sides. Every pad is listed in the pinout.
 
-Sign-off does not split the power by supply. Run r09 gave 86.96 mW on the workload (func, typical corner), which includes the 3.6 mW that the sign-off configuration adds for the PLL (r06: 86.5 mW). If all of the rest were drawn from VDD, the VDD current would be about 69 mA. ``make power-modes`` gave 62.9 mW in bypass and 44.2 mW in a 20 MHz scan shift (r09). These are estimates, not measurements.
+Sign-off does not split the power by supply. Run r11 gave 84.1 mW of cells and SRAMs on the workload (func, typical corner), to which the sign-off configuration adds 3.6 mW for the PLL, 87.7 mW in all (r09: 86.96 mW). If all but the PLL were drawn from VDD, the VDD current would be about 70 mA. ``make power-modes`` gave 63.4 mW in bypass and 48.1 mW in a 20 MHz scan shift (r11; r09 62.9 and 44.2 mW). These are estimates, not measurements.
 
 Static IR drop, against the specification's 3% (36 mV) on each net:
 
@@ -149,24 +149,24 @@ Static IR drop, against the specification's 3% (36 mV) on each net:
    :header-rows: 1
 
    * - net
+     - r11
      - r09 (release 1.0)
-     - r08
    * - VDD
+     - 0.74 mV (0.06%)
      - 0.52 mV (0.04%)
-     - 0.66 mV
    * - VSS
+     - 1.15 mV (0.10%)
      - 0.97 mV (0.08%)
-     - 0.98 mV
    * - VDDA
+     - 4.82 mV (0.40%)
      - 4.10 mV (0.34%)
-     - 4.10 mV
    * - VSSA
+     - 5.40 mV (0.45%)
      - 5.36 mV (0.45%)
-     - 5.36 mV
 
 The drop is sign-off's figure for the on-die grid, fed from the nets' block pins. The package, bond wires and the pads' own current are outside it. In r06 the analog bond pads were joined to no net, so sign-off had no block pin to feed VDDA and VSSA from. The flow since commit ``8b5c9e6`` makes the two nets before the bond pads are placed, and in r07a each is fed from its bond pad.
 
-DC electromigration of the workload (``make check-em``) is given in the release record (runs folder, record r09). The other two modes come from ``make power-modes`` on r09's final database and netlist (typical corner, sign-off's typical extraction of r09). Shift takes the activity of a 20 MHz shift through all four chains (261.7 us, 44.2 mW) and bypass that of the bench's whole bypass run on the final netlist (1,124 us, 62.9 mW).
+DC electromigration of the workload (``make check-em``) is given in the run record (runs folder, record r11_repair). The other two modes come from ``make power-modes`` on r11's final database and netlist (typical corner, sign-off's typical extraction of r11). Shift takes the activity of a 20 MHz shift through all four chains (48.1 mW) and bypass that of the bench's whole bypass run on the final netlist (63.4 mW).
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +177,27 @@ DC electromigration of the workload (``make check-em``) is given in the release 
      - shift drop
      - shift worst EM ratio
    * - VDD
-     - 2.69 mV (0.22%)
-     - 0.185 (Metal1)
-     - 0.88 mV (0.07%)
-     - 0.051 (Metal1)
+     - 3.86 mV (0.32%)
+     - 0.242 (Metal1)
+     - 0.77 mV (0.06%)
+     - 0.080 (Metal1)
    * - VSS
-     - 7.34 mV (0.61%)
-     - 0.227 (Metal1)
-     - 1.59 mV (0.13%)
-     - 0.060 (Metal1)
+     - 7.03 mV (0.59%)
+     - 0.258 (Metal1)
+     - 2.62 mV (0.22%)
+     - 0.062 (Metal1)
    * - VDDA
-     - 4.07 mV (0.34%)
-     - 0.242 (Metal3)
-     - 4.07 mV (0.34%)
-     - 0.242 (Metal3)
-   * - VSSA
-     - 5.35 mV (0.45%)
+     - 4.81 mV (0.40%)
      - 0.083 (Metal3)
-     - 5.35 mV (0.45%)
+     - 4.81 mV (0.40%)
+     - 0.083 (Metal3)
+   * - VSSA
+     - 5.39 mV (0.45%)
+     - 0.083 (Metal3)
+     - 5.39 mV (0.45%)
      - 0.083 (Metal3)
 
-The worst VDD and VSS nodes in both modes lie on filler cells (``FILLER_504_1954`` and ``FILLER_169_3105``). In r07a's database the bypass VSS figure was 12.34 mV on another filler cell; the cause of these single worst nodes has not been looked into. VDDA and VSSA carry the PLL's 3 mA in every mode, so their figures do not depend on the mode.
+The worst VDD and VSS nodes in bypass lie on filler cells (``FILLER_317_4573`` and ``FILLER_413_3112``), as they did in r09. In r07a's database the bypass VSS figure was 12.34 mV on another filler cell; the cause of these single worst nodes has not been looked into. VDDA and VSSA carry the PLL's 3 mA in every mode, so their figures do not depend on the mode.
 
 PLL placement, keep-out and VDDA
 --------------------------------
@@ -303,52 +303,58 @@ Scan
    * - flops left out
      - 52: the 46 of the reset and two-flop synchronizers, and the six host port registers
 
-A full load takes 2,611 shift cycles, 130.6 us at 20 MHz. ``scan_out`` is held low outside shift by an AND with ``scan_en``. During shift the converter and host outputs may toggle with the shifted data, and the constraints hold them to the scan clock's 20 ns budget. With ``scan_en`` low for capture the chip is in bypass, so the core domain captures on ``ref_clk`` but the RX domain on ``host_rx_clk``.
+A full load takes 2,634 shift cycles, 131.7 us at 20 MHz (r11). ``scan_out`` is held low outside shift by an AND with ``scan_en``. During shift the converter and host outputs may toggle with the shifted data, and the constraints hold them to the scan clock's 20 ns budget. With ``scan_en`` low for capture the chip is in bypass, so the core domain captures on ``ref_clk`` but the RX domain on ``host_rx_clk``.
 
 Every sign-off mode holds ``scan_en`` constant, so the paths from ``scan_en`` are not timed, and there is no figure for how close to a ``ref_clk`` edge it may change. We have generated no test patterns and have not simulated capture.
 
-``make check-scan`` shifts 0011 and 1010 through every chain of the r09 netlist and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
+``make check-scan`` shifts 0011 and 1010 through every chain of the r11 netlist (chains of 2,633 and 2,634 flops) and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
 
-The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 and r09 the ECO stage repaired those with delay cells, and shift hold passes at every corner (r09: worst +0.002 ns at fast).
+The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 and later runs the ECO stage repaired those with delay cells, and shift hold passes at every corner (r11: worst +0.004 ns at fast).
 
 What was checked and what was not
 ---------------------------------
 
-``make signoff`` ran on r09 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r09). Its results in short:
+``make signoff`` ran on r11 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r11_repair), as it had on r09 (record r09). Its results in short:
 
 .. list-table::
    :header-rows: 1
 
    * - item
+     - r11
      - r09 (release 1.0)
    * - bench on RTL and netlists, coverage, mutants, crossings, equivalence, unconstrained endpoints, exceptions, constraints (sdc)
      - pass
+     - pass
    * - setup, extracted parasitics and 5% OCV
-     - pass, worst +0.037 ns at slow in func and bypass
+     - pass, worst +0.171 ns at slow in func and bypass
+     - pass, worst +0.037 ns
    * - hold, recovery and removal, every mode and corner
-     - pass, worst hold +0.002 ns at fast, worst removal +0.158 ns
+     - pass, worst hold +0.001 ns at fast, worst removal +0.091 ns
+     - pass, worst hold +0.002 ns, worst removal +0.158 ns
    * - slew, capacitance and fanout
      - pass in every mode and corner
+     - pass
    * - port-register skew; clock-pin slew at typical
+     - pass; pass
      - pass; pass (worst 131 ps)
    * - power grid, IR drop
      - pass on all four nets
+     - pass
    * - DRC, with fill
+     - not finished in r11
      - clean with fill (the check does not count 820 markers inside the pads' black boxes, where a bond pad meets its I/O cell)
    * - LVS
      - pass
+     - pass
    * - antennas
-     - pass; from r10 on, the nets into the PLL are judged on its LEF's assumed gate areas (Replacing the PLL views), and the nets into the output pads are not judged, since the kit's pad LEF gives no gate area
+     - pass; the nets into the PLL are judged on its LEF's assumed gate areas (Replacing the PLL views), and the nets into the output pads are not judged, since the kit's pad LEF gives no gate area
+     - pass
    * - routing
      - open on the row marked tool: the check counts the bond pads' signal pins on TopMetal2 as wires above Metal5
+     - the same
    * - insertion delay (``make check-insertion``)
-     - 3.28 ns against 3.0 ns at slow
-   * - keep-out, VDDA isolation, pad sides, macro orientation (``make check-layout``)
-     - 13 of 13 items pass
-   * - scan shift simulation (``make check-scan``), shift exception proof (``make check-shift-capture``), four-state reset simulation (``make reset-x``)
-     - pass
-   * - DC electromigration (``make check-em``)
-     - pass, worst 0.242 of the limit (VDDA, Metal3); VDD 0.206, VSS 0.226 (Metal1); bypass and shift at most 0.242
+     - 3.73 ns against 3.0 ns at slow
+     - 3.28 ns
 
 Not checked, or resting on models:
 
@@ -356,7 +362,7 @@ Not checked, or resting on models:
 - The PLL's timing, power and pins rest on the project's placeholder views, and its layout is not in the GDS.
 - We did no ESD or latch-up analysis, and none of simultaneous switching, bond wires or the package.
 - IR drop is static only, and in sign-off for the workload alone.
-- Hold at fast is met by 2 ps on one scan path and by 29 ps on the closest functional ones, inside the constraints' uncertainty and derate; no further margin was kept.
+- Hold at fast is met by 1 ps on the closest functional path (``hold_q[38]`` to ``dv_q[6]`` in the despreader) and by 4 ps on the closest scan path (r11), inside the constraints' uncertainty and derate; no further margin was kept.
 - The converter and host devices were modelled by the testbench only, from the interface note.
 
 The open items, each with its figure and cause, are in the README (Status) and in the sign-off pending list.

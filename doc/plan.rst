@@ -390,7 +390,7 @@ The clock tree, global route and ECO stages add three settings of their own, whi
    * - ``skip_burst``
      - eight users whose symbols age past the skip limit together, then ``run`` set with 20 reads at 480 ns behind it; each user's packets in order with no gap, every response, ``STATUS`` 0x08 and ``irq`` low with only ``tx_overflow`` enabled
 
-A run may name several tests, each from its own power-up, so that the bench keeps to twelve runs: ``reset_link`` runs with ``reset_lock``, ``acquisition`` with ``reset_all``, and ``loop_still`` with ``loop_doppler``. Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 29 of 30 drawn mutants and 18 of 20 control mutants. Three survivors cannot be seen at the pins: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and the full weight clear after a core reset is covered by each user's own clear at enable.
+A run may name several tests, each from its own power-up, so that the bench keeps to twelve runs: ``reset_link`` runs with ``reset_lock``, ``acquisition`` with ``reset_all``, and ``loop_still`` with ``loop_doppler``. Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 28 of 30 drawn mutants and 19 of 20 control mutants (run r11). The three survivors cannot be seen at the pins in the bench's runs: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and bit 0 of ``count + dec_valid`` stuck at 1 in the output queue's room only makes decisions and reads wait for one more free slot when the count is even, which loses no packet and shows at the pins only as later packets.
 
 Release 1.0
 -----------

@@ -150,3 +150,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - not run
      - 55,176 synthesized
      - not routed
+   * - r11
+     - the repaired RTL of commit aa3a690 from an empty build folder (flow commit 1af5380), the ECO stage with SRAM clock buffers and late port registers (476c174) and the hold pass (43ba8bb), then make signoff; record r11_repair
+     - sign-off +0.171 (-1.63 at global route)
+     - sign-off 0 (-28.17 at global route)
+     - sign-off met in every mode and corner (worst +0.001 at fast)
+     - 0
+     - 0 router violations, 0 antenna violations; LVS clean; DRC not finished
+     - 56,533 synthesized (Yosys)
+     - 1.347 routed (59.5% of the core with the SRAMs and PLL)

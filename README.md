@@ -2,66 +2,69 @@
 
 Dochart-ARX is a full chip in IHP SG13G2: a 16-element spread-spectrum array receiver for underwater acoustic modems, serving eight modems at once from a seafloor gateway's hydrophone array. It samples sixteen external 16-bit SAR converters at 1.224 MS/s, brings each channel to complex baseband, resamples all of them for Doppler in one time-shared cubic Farrow interpolator, despreads eight users with sixteen fingers each on every element, and combines each user's 256 despread values into a QPSK decision with an NLMS-adapted spatial-temporal combiner. Decisions leave over a 4-bit host link and configuration packets arrive over a second one. The core runs at 117.5 MHz from a PLL hard macro, with twelve SRAMs and 68 pads.
 
-<img src="runs/r09_final.png" width="320" alt="routed chip after the ECO stage, runs r09 and r10">
+<img src="runs/r11_final.png" width="320" alt="routed chip after the ECO stage and the hold pass, run r11">
 
-**Release 1.1** is commit `bbac50c`, and its run is r10: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` and `make views` from a clean checkout of that commit (record runs/r10_release.rst). It differs from release 1.0 (commit `67cdf42`, run r09) in two hand-off items: the PLL's LEF carries antenna values, so the flow and sign-off now judge the nets into `arx_pll`, and the reset sweep from a random start is one of the listed bench runs. The layout is the same: the flow rebuilt from an empty build folder gave r09's routing, and the GDS is byte for byte r09's. The chip is **not signed off**: the sign-off command ended SIGNOFF OPEN with 27 checks passed, open only on the routing check's row marked tool. Timing is met in func, bypass and shift at the slow, typical and fast corners: setup +0.037 ns, hold +0.002 ns, recovery and removal +0.158 ns, with no pin over the slew, capacitance or fanout limit and no clock pin over 150 ps; DRC is clean with fill (the check does not count 820 markers inside the pads' black boxes, where a bond pad meets its I/O cell), LVS passes, antennas are clean, and the IR drop is at most 0.45%. `make signoff` ends with 12 of its 13 steps passed (the sign-off command and the own checks), since the insertion delay check fails. What keeps the chip from being signed off, each in signoff/pending with its figure and cause:
+The current design repairs four faults of release 1.1 (commit `bbac50c`): the Doppler loop now keeps 16 fractional bits in its integrator, skip packets and read requests are paced by the output queue so that no packet is dropped at legal input, the input queue's read pointer is a single Gray register, and the RX drop and framing events are registered in their own reset domain (interface note, Doppler loop, Output packets and Resets). The RTL repair is commit `aa3a690`. Run r11 laid the chip out again from it (record runs/r11_repair.rst): the flow from an empty build folder, an ECO stage with three additions, and a new hold pass on sign-off's timing of the ECO's database, at flow commit `43ba8bb`. Its `make signoff` ran in a checkout of that commit; later commits change documents, records and the pending list only.
 
-- the latest register's clock arrives 3.28 ns after the PLL pin at slow, against 3.0 ns, after four different attempts at the clock tree (own row `insertion`, attempt 4 in record r10_clock_attempt4); the latest pin, `u_core.u_despreader.acc_i[5]`, hangs behind a clock buffer that the ECO stage added for its slew, and before the ECO the latest was 3.18 ns;
-- sign-off's routing check counts the 50 signal ports, which are the bond pads' pins on TopMetal2, as wires above Metal5 (a row marked `tool:`; `make check-layout` finds no signal wire above Metal5);
+The chip is **not signed off**. In run r11 every check of the sign-off command that finished passed, in func, bypass and shift at the slow, typical and fast corners, except the routing check's row marked tool, as in release 1.1: timing (setup +0.171 ns, hold +0.001 ns, removal +0.091 ns), electrical, clocks, LVS, antennas, grid, IR drop, power, bench, gate-level simulation, coverage, mutants, crossings and equivalence. **DRC did not finish**: its longest deck had run for two hours when this landing, which ends every run, was due, so r11 has no DRC result, and neither the DRC figure nor `--record`'s figures (runs/signoff.csv still holds r10's) nor the own checks that follow the sign-off command in `make signoff` came out of that run. The own checks were run on r11's database one by one instead, except `check-em`, which reads the sign-off report: `check-insertion` fails (3.73 ns against 3.0 ns), `check-layout`, `check-scan` and `check-shift-capture` pass, and `reset-x` passes in CI. What keeps the chip from being signed off, each in signoff/pending with its figure and cause where it is a miss:
 
-A third row, `power_up_single_reset`, lists a bench form and not a design miss: the power-up case from a random start with a single chip reset fails on the RTL as Yosys reads it, since a two-state simulator gives no falling edge to a reset net that starts low. The listed sweep starts with a first chip reset that gives every reset net its edge (record r10_release).
+- DRC of r11 has not run to its end (release 1.1's layout was clean with fill);
+- the latest register's clock arrives 3.73 ns after the PLL pin at slow, against 3.0 ns (own row `insertion`), 0.45 ns later than in release 1.1;
+- sign-off's routing check counts the 50 signal ports, which are the bond pads' pins on TopMetal2, as wires above Metal5 (a row marked `tool:`; `make check-layout` finds no signal wire above Metal5).
 
-The RTL is frozen (doc/plan.rst, RTL freeze).
+A third row, `power_up_single_reset`, lists a bench form and not a design miss (record r10_release).
 
 ## Targets and results
 
-Figures come from run r10 (commit `bbac50c`), whose layout is r09's, unless the row names another run; every figure that r09 recorded came out the same in r10.
+Figures come from run r11 (flow commit `43ba8bb`) unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner, func and bypass | 8.51 ns | setup WNS +0.037 ns, 0 endpoints failing (sign-off, extracted, 5% OCV); r08 -1.44 ns | r10 |
-| hold and removal, all modes and corners | 0 ns | met, worst hold +0.002 ns (a scan path into `energy_sum[30]/SCD` at fast, in every mode), worst removal +0.158 ns | r10 |
-| despreader cycles per user-chip | at most 64 | 64 | r10, bench `+test=workload` |
-| combiner loop | at most 560 cycles | 341 | r10, bench `+test=workload` |
-| synthesized cells | planned 32,000, ceiling 64,000 | 55,176 (sign-off size check) | r10 |
-| outline | die area at most 9.1143e6 um2 (locked goal) | die 3,014.88 x 3,016.44 um, 9.0942e6 um2 | r10 |
-| routed utilization | | 59.5% (cells 1.327 mm2, SRAMs and PLL 1.834 mm2) | r10, `make check-layout` |
-| insertion delay from `u_pll/CLK` | at most 3.0 ns at slow | 3.28 ns on sign-off's extraction, at a pin behind an ECO clock buffer (own row `insertion` in signoff/pending); r08 3.18 ns, r07a 4.59 ns; SRAM clocks 0.58 ns ahead of the registers on average, against 0.6 to 1.2 ns | r10, `make check-insertion` |
-| port-register skew, clock-pin slew | 2% of the period or 300 ps; 150 ps at typical | met in every mode and corner; worst clock pin 131 ps at typical | r10 |
-| slew, capacitance, fanout | Liberty and the constraints | no pin over in any mode or corner | r10 |
-| scan | four chains, shift clean | 4 chains of 2,610 to 2,611 flops, 0011 and 1010 flushed through each; the shift exception proved on 10,441 D and 264 GATE pins | r10, `make check-scan`, `make check-shift-capture` |
-| PLL keep-out, VDDA isolation, pad sides, macro orientation | the plan's floorplan | 13 of 13 items pass | r10, `make check-layout` |
-| antennas | clean | 0 nets over the ratio | r10 |
-| DRC | clean | clean with fill (the check does not count 820 markers inside the pads' black boxes, where a bond pad meets its I/O cell) | r10 |
-| LVS | clean | pass | r10 |
-| power | | 87.0 mW on the workload (func, typical), with the PLL at 3.6 mW; bypass 62.9 mW | r10; bypass `make power-modes` |
-| static IR drop | at most 3% | func: VDD 0.52 mV, VSS 0.97 mV, VDDA 4.10 mV, VSSA 5.36 mV (0.04 to 0.45%); bypass: VDD 0.22%, VSS 0.61% (7.34 mV), VDDA 0.34%, VSSA 0.45%; shift: VDD 0.07%, VSS 0.13%, VDDA 0.34%, VSSA 0.45% | r10; bypass and shift `make power-modes` |
-| DC electromigration | LEF current limits | pass, worst 0.242 of the limit (VDDA, Metal3); VDD 0.206, VSS 0.226 (Metal1); bypass and shift at most 0.242 | r10, `make check-em` and `make power-modes` |
+| core clock, slow corner, func and bypass | 8.51 ns | setup WNS +0.171 ns, 0 endpoints failing (sign-off, extracted, 5% OCV); r10 +0.037 ns | r11 |
+| hold and removal, all modes and corners | 0 ns | met, worst hold +0.001 ns (`hold_q[38]` to `dv_q[6]` in the despreader at fast, func and bypass), worst removal +0.091 ns (shift, fast) | r11 |
+| despreader cycles per user-chip | at most 64 | 64 | r11, bench `+test=workload` |
+| combiner loop | at most 560 cycles | 341 | r11, bench `+test=workload` |
+| synthesized cells | planned 32,000, ceiling 64,000 | 56,533 instances in the synthesized netlist (Yosys); the sign-off size check passes; r10 55,176 (sign-off size check) | r11 |
+| outline | die area at most 9.1143e6 um2 (locked goal) | die 3,014.88 x 3,016.44 um, 9.0942e6 um2 | r11 |
+| routed utilization | | 59.5% (cells 1.347 mm2, SRAMs and PLL 1.834 mm2) | r11, `make check-layout` |
+| insertion delay from `u_pll/CLK` | at most 3.0 ns at slow | 3.73 ns at `u_capture.held_odd[139]` (own row `insertion` in signoff/pending); r10 3.28 ns; SRAM clocks 0.79 ns ahead of the registers on average, inside 0.6 to 1.2 ns (r10 0.58 ns) | r11, `make check-insertion` |
+| port-register skew, clock-pin slew | 2% of the period or 300 ps; 150 ps at typical | met in every mode and corner | r11 |
+| slew, capacitance, fanout | Liberty and the constraints | no pin over in any mode or corner | r11 |
+| scan | four chains, shift clean | 4 chains of 2,633 to 2,634 flops, 0011 and 1010 flushed through each; the shift exception proved on 10,535 D and 264 GATE pins | r11, `make check-scan`, `make check-shift-capture` |
+| PLL keep-out, VDDA isolation, pad sides, macro orientation | the plan's floorplan | 13 of 13 items pass | r11, `make check-layout` |
+| antennas | clean | 0 nets over the ratio | r11 |
+| DRC | clean | not finished in r11 (see above); r10 clean with fill, the check not counting 820 markers inside the pads' black boxes, where a bond pad meets its I/O cell | r11 |
+| LVS | clean | pass (27 of 27 items) | r11 |
+| power | | 87.7 mW on the workload (func, typical): 84.1 mW of cells and SRAMs in sign-off's power report and the 3.6 mW that the sign-off configuration gives the PLL; r10 87.0 mW | r11 |
+| static IR drop | at most 3% | func: VDD 0.74 mV, VSS 1.15 mV, VDDA 4.82 mV, VSSA 5.40 mV (0.06 to 0.45%); bypass: VDD 0.32%, VSS 0.59% (7.03 mV), VDDA 0.40%, VSSA 0.45%; shift: VDD 0.06%, VSS 0.22%, VDDA 0.40%, VSSA 0.45% | r11 |
+| DC electromigration | LEF current limits | not run on r11 (`make check-em` reads the sign-off report, which the unfinished run did not write); bypass worst 0.258 of the limit (VSS, Metal1), shift 0.083 (`make power-modes`, r11); r10 0.242 on the workload | r11, `make power-modes` |
 
 ## Status
 
 Closed:
-- the specification (doc/interface.rst, doc/plan.rst) and the review table (doc/design_review.rst);
-- the RTL of every unit, the chip top with all 68 pads, the PLL views (views/, with antenna values on its LEF's inputs) and its behavioural model; the RTL is frozen (doc/plan.rst, RTL freeze);
-- the bit-exact reference model and its case generator (model/), with seven case sets in tests/cases;
-- the top-level testbench (tb/), twelve runs driving the chip's pins only, among them a sweep of 558 reset placements from a random start of every flop and SRAM word (every reset of the interface note's table, alone and together, against every transfer between clocks) and the DOPPLER read-back held to the model's range; bench, coverage and mutants pass in sign-off and in CI;
-- constraints for func, bypass and shift (sdc/) and the sign-off configuration (signoff/dochart_arx.toml), with clean sdc, constrained and exception checks; the shift mode's hold exception on scan flop D pins and clock gate GATE pins has its proof (`make check-shift-capture`, with a fault run);
-- the flow from synthesis to GDS (flow/, Makefile), and `make signoff`, which rebuilds what changed and runs the sign-off command and the own checks as one command; the ECO stage repairs on sign-off's own parasitics and, from sign-off's per-endpoint slack, the hold of every mode (flow/mode_hold.tcl);
-- timing in every mode and corner (r09, r10): setup, hold, recovery and removal, slew, capacitance, fanout, clock-pin slew and port-register skew; the ECO stage adds buffers for far clock pins and for weak drivers on the worst paths (flow/eco_buffers.tcl, record r09);
-- antennas, with the nets into the PLL judged from r10 on, LVS and DRC with fill (r09, r10);
+- the specification (doc/interface.rst, doc/plan.rst) and the review table (doc/design_review.rst); the interface note's open points are closed, and it states the repaired loop arithmetic, the output queue's pacing and what a lock loss does to a packet leaving the input queue;
+- the RTL of every unit, the chip top with all 68 pads, the PLL views (views/, with antenna values on its LEF's inputs) and its behavioural model; the repair of release 1.1's faults is commit `aa3a690` (doc/plan.rst, RTL freeze);
+- the bit-exact reference model and its case generator (model/), with ten case sets in tests/cases;
+- the top-level testbench (tb/), twelve runs of fifteen tests driving the chip's pins only, among them a sweep of 558 reset placements from a random start, the Doppler loop tracking a two-path channel with and without Doppler, and a burst of skip packets beside 20 reads; bench, coverage and mutants pass in sign-off and in CI;
+- constraints for func, bypass and shift (sdc/) and the sign-off configuration (signoff/dochart_arx.toml), with clean sdc, constrained and exception checks; the shift mode's hold exception has its proof (`make check-shift-capture`, with a fault run);
+- the flow from synthesis to GDS (flow/, Makefile), and `make signoff`, which rebuilds what changed and runs the sign-off command and the own checks as one command; the ECO stage repairs on sign-off's own parasitics, buffers far clock pins, slow SRAM clock pins and weak drivers, moves late port registers up the clock tree, and holds every mode from sign-off's per-endpoint slack; the hold pass mends on sign-off's timing of the ECO's database what the ECO's own changes left (flow/eco_hold.tcl);
+- timing in every mode and corner (r11): setup, hold, recovery and removal, slew, capacitance, fanout, clock-pin slew and port-register skew;
 - the analog supplies: VDDA and VSSA reach their bond pads, grid and ir pass;
-- hand-off: `make views` (GDS, LEF abstract, Liberty at three corners from one-corner sessions, netlists with and without power pins, SPEF per corner, SDC per mode), `make timing-report` (per mode and corner from sign-off's reports), `make pinout` (doc/pinout.rst), `make power-modes` (bypass and shift IR drop and EM from simulated activity), and the integration notes (doc/integration.rst);
+- hand-off: `make views`, `make timing-report` and `make power-modes` on r11's database, `make pinout` (doc/pinout.rst, r09's pads, which r11 keeps), and the integration notes (doc/integration.rst) with r11's figures;
 - the project's own checks, each with a fault run: scan shift simulation (`make check-scan`), shift exception proof (`make check-shift-capture`), layout (`make check-layout`), insertion delay (`make check-insertion`), floorplan (`make check-floorplan`), four-state reset simulation (`make reset-x`), DC electromigration (`make check-em`), pinout (`make pinout-fault`), views and reports (`make views-fault`, `make timing-report-fault`, `make power-modes-fault`).
 
 Open (each sign-off miss stands in signoff/pending with its figure and cause):
-- the clock tree: latest register 3.28 ns against 3.0 ns (own row `insertion`), and the SRAM clocks 0.58 ns ahead of the registers on average against the plan's 0.6 to 1.2 ns; attempts: the trunk with the builder's tree (r04 to r06, 4.59 ns), the designed tree with gate taps (r08, 3.18 ns routed; r09 3.28 ns, at a pin that the ECO stage put behind a buffer for its slew), early branches (attempt 3, 2.68 ns on placement estimates at the clock tree stage only, kept as runs/r08_clock_attempt3.patch, not in the flow), and gate clones with taps on the upper tree (attempt 4, 2.63 ns at the clock tree stage against the 2.45 ns that the limit needs there, setup -1.29 ns at global route, kept as runs/r10_clock_attempt4.patch, record r10_clock_attempt4); the late registers sit behind the clock gates, whose taps give slow edges on long wires;
-- the signal ports on the bond pads count as wires above Metal5 (a pending row marked tool, still so with signoff 1.6d in r10);
-- the power-up case from a random start with a single chip reset (`+power_up=single`) fails on the RTL as Yosys reads it, a two-state simulator effect on reset nets that start low (row `power_up_single_reset`); the listed sweep gives those nets their edge with a first chip reset;
-- PLL views: the antenna values on its LEF are the project's conservative assumption (the data sheet gives none) and must be replaced by the owners'; the nets into the output pads are not judged, since the kit's pad LEF gives no gate area;
-- the hold margin is thin: +0.002 ns at fast on a scan path into `energy_sum[30]`, and +0.029 ns on a functional one;
-- a clean checkout runs the ECO stage again (about 30 minutes, same database), since its stamp hashes sign-off reports that hold the checkout's paths and the extraction's date;
-- the release run's lock check reads N/A, since a clean checkout has no locked originals beside it to compare with; `signoff lock` in the working tree passes;
-- the cell count, 1.7 times the plan (doc/plan.rst, Size); the weight clear after a core reset cannot be seen at the pins (interface note, Resets).
+- DRC of run r11, which did not finish before this landing, and with it the sign-off report that `make check-em` and `--record` need; the next step is `make signoff` again on r11's database (about 2.5 hours, DRC being the long pole);
+- the clock tree: latest register 3.73 ns against 3.0 ns (own row `insertion`), 0.45 ns later than release 1.1's 3.28 ns, since the repaired RTL's netlist placed differently and the latest register came 0.47 ns later already at the clock tree stage; attempts: the trunk with the builder's tree (r04 to r06, 4.59 ns), the designed tree with gate taps (r08 to r11), early branches (attempt 3, runs/r08_clock_attempt3.patch, which applies to `flow/cts.tcl` of commit `f787653`), and gate clones with taps on the upper tree (attempt 4, runs/r10_clock_attempt4.patch, which applies to `flow/cts.tcl` and `flow/settings.tcl` of commit `c69dad4`); neither patch is in the flow or in CI;
+- the signal ports on the bond pads count as wires above Metal5 (a pending row marked tool, still so with signoff 1.6d in r11);
+- the power-up case from a random start with a single chip reset (`+power_up=single`) fails on the RTL as Yosys reads it, a two-state simulator effect on reset nets that start low (row `power_up_single_reset`);
+- the lock-loss window of the input queue's read pointer and the link-reset window of the RX events are closed by structure and no simulation shows them, since a zero-delay simulation cannot place an edge inside a flop's setup and hold window;
+- the tests of the loop and of the skip burst are shorter than the faults' first reports (4 training symbols, 7 symbols a user; 3 skips a user after about 190 samples of waiting), and in runs that short release 1.1 still decided every symbol right, so its loop fault is caught by the rate word alone; the case generator's timing range for admissions after a skip (2 to 10 cycles) is narrower than the chip's (up to 300), and only the skip burst's case tries the wider range; one mutant that only narrows the output queue's room (bit 0 of `count + dec_valid` stuck at 1) survives, since no packet is lost at the bench's rates;
+- PLL views: the antenna values on its LEF are the project's conservative assumption and must be replaced by the owners'; the nets into the output pads are not judged, since the kit's pad LEF gives no gate area;
+- the hold margin is thin: +0.001 ns at fast;
+- a clean checkout runs the ECO stage and the hold pass again (about 40 minutes), since their stamps hash sign-off reports that hold the checkout's paths and the extraction's date;
+- the release run's lock check reads N/A in a clean clone; `signoff lock` in the working tree passes;
+- the cell count, 1.8 times the plan (doc/plan.rst, Size); the weight clear after a core reset cannot be seen at the pins (interface note, Resets).
 
 ## Tools
 
@@ -72,7 +75,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
     make ci          # the test command: model tests, bench, coverage and mutants, four-state reset, flow to placement, floorplan and scan checks, early sign-off
     make flow        # synthesis, floorplan, power grid, placement and a picture, in build/flow
     make signoff     # the whole flow to GDS, the sign-off command in every mode, and the project's own checks
-                     # (releases 1.0 and 1.1 ran it as: make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12)
+                     # (releases 1.0 and 1.1 and run r11 ran it as: make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12)
     make views       # hand-off views from the final database into build/views
     make timing-report REPORT_RUN=rNN   # timing by mode and corner from a sign-off folder
     make pinout PINOUT_RUN=rNN          # doc/pinout.rst from the final database
