@@ -74,7 +74,7 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 
     make ci          # the test command: model tests, bench, coverage and mutants, four-state reset, flow to placement, floorplan and scan checks, early sign-off
     make flow        # synthesis, floorplan, power grid, placement and a picture, in build/flow
-    make signoff     # the whole flow to GDS, the sign-off command in every mode, and the project's own checks
+    make signoff     # the whole flow to GDS (ECO stage and hold pass included), the sign-off command in every mode, and the project's own checks
                      # (releases 1.0 and 1.1 and run r11 ran it as: make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12)
     make views       # hand-off views from the final database into build/views
     make timing-report REPORT_RUN=rNN   # timing by mode and corner from a sign-off folder
