@@ -3,7 +3,7 @@ Dochart-ARX integration notes
 
 Dochart-ARX is a flat IHP SG13G2 chip with 68 pads. A PLL hard macro (``arx_pll``) multiplies a 23.5 MHz board reference by five to give the 117.5 MHz core clock. The core reads sixteen SAR converters in four groups of four and talks to a host over two 4-bit links. These notes cover what a board and a chip integrator need beyond the interface note, which defines the pins, protocols and resets and binds wherever the two differ. Pad places and cells are in the Dochart-ARX pinout.
 
-Measured figures name the run that produced them. The current design is run r11 (runs folder, record r11_repair): the RTL that repairs release 1.1's four faults (commit ``aa3a690``), laid out anew at flow commit ``43ba8bb``, whose ``make signoff`` ran every check but DRC to its end. The chip is **not signed off**: DRC of r11 did not finish, the insertion delay is missed, and the routing check stays open on its row marked tool (README, Status). Release 1.1 (commit ``bbac50c``, run r10) and release 1.0 (commit ``67cdf42``, run r09) have the layout of before the repair, and their figures are kept below where r11 has none.
+Measured figures name the run that produced them. The current design is run r11 (runs folder, record r11_repair): the RTL that repairs release 1.1's four faults (commit ``aa3a690``), laid out anew at flow commit ``43ba8bb`` and run through ``make signoff``. The chip is **not signed off**: r11 ended SIGNOFF FAIL on DRC (Metal2 fill in one window) and on the outline goals (the die grew by 4 um on each side), the insertion delay is missed, and the routing check stays open on its row marked tool (README, Status). Release 1.1 (commit ``bbac50c``, run r10) and release 1.0 (commit ``67cdf42``, run r09) have the layout of before the repair, and their figures are kept below where r11 has none.
 
 Reference clock
 ---------------
@@ -341,7 +341,7 @@ What was checked and what was not
      - pass on all four nets
      - pass
    * - DRC, with fill
-     - not finished in r11
+     - fails in one 800 x 800 um window at the core's centre: Metal2 with fill under 25% (M2Fil.h)
      - clean with fill (the check does not count 820 markers inside the pads' black boxes, where a bond pad meets its I/O cell)
    * - LVS
      - pass

@@ -309,7 +309,7 @@ The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first 
 
 Run r06 changed the chip top, ``rtl/dochart_arx.sv``, for a report: sign-off's equiv and rtl checks of r05 found the analog pads' ``pad`` pins on the VDDA and VSSA supply nets in the layout but on a signal net in the synthesized netlist and open in the final one. The RTL now leaves those pins and the PLL's ``VDDA`` and ``VSSA`` open. The floorplan stage makes the two supply nets on the pads' pins before it places the bond pads, so that each net has its bond pad as a block pin, and the power grid stage joins the PLL's pins to them. No logic changed. (In r06 itself the power grid stage made the nets, after the bond pads, which left the analog bond pads unconnected; the record of r06 gives what that broke.)
 
-The repair of release 1.1's faults changed ``rtl/`` at commit ``aa3a690``: the Doppler loop's integrator keeps fractional bits, skip packets and reads are paced by the output queue, the input queue's read pointer is a single Gray register, and the RX events are registered beside the pairs they compare. The loop and pacing repairs answer failing bench runs (``loop_still``, ``loop_doppler``, ``skip_burst``). The pointer and event repairs close windows in two reset crossings, which a zero-delay simulation cannot show. The chip was laid out anew from that RTL (runs folder, record r11). The outline and its goals stayed as they were.
+The repair of release 1.1's faults changed ``rtl/`` at commit ``aa3a690``: the Doppler loop's integrator keeps fractional bits, skip packets and reads are paced by the output queue, the input queue's read pointer is a single Gray register, and the RX events are registered beside the pairs they compare. The loop and pacing repairs answer failing bench runs (``loop_still``, ``loop_doppler``, ``skip_burst``). The pointer and event repairs close windows in two reset crossings, which a zero-delay simulation cannot show. The chip was laid out anew from that RTL (runs folder, record r11_repair). The outline goals below stayed as they were; r11's floorplan, sized from the larger netlist, exceeds them by about 4 um a side and must keep the frozen outline instead.
 
 The outline comes from the frozen netlist at 52% starting utilization: 932,972 um2 of standard cells and 1,834,324 um2 of SRAMs and PLL give a core of 2,307.36 x 2,309.58 um and a die of 3,017.76 x 3,020.22 um. The sign-off configuration holds both as goals.
 

@@ -156,6 +156,6 @@ Every run that decided something has a record beside this table. Slack is at the
      - sign-off 0 (-28.17 at global route)
      - sign-off met in every mode and corner (worst +0.001 at fast)
      - 0
-     - 0 router violations, 0 antenna violations; LVS clean; DRC not finished
-     - 56,533 synthesized (Yosys)
+     - 0 router violations, 0 antenna violations; LVS clean; DRC fails on M2Fil.h in one window; outline over its goals
+     - 56,502 synthesized
      - 1.347 routed (59.5% of the core with the SRAMs and PLL)

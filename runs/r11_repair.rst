@@ -92,9 +92,9 @@ The first sign-off run on the first ECO database was killed by the kernel (``Kil
 Sign-off of run r11
 -------------------
 
-Commit ``43ba8bb`` in its own checkout, the checkout's files given one old date so that the date-based rules for sign-off's timing of the routed and ECO databases kept their results, with a copy of the build folder of the ECO stage of ``476c174``; the hold pass, the final database, the GDS, the picture and ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran there (UTC, 26 December: hold pass 13:21 to 13:28, sign-off from 13:30).
+Commit ``43ba8bb`` in its own checkout, the checkout's files given one old date so that the date-based rules for sign-off's timing of the routed and ECO databases kept their results, with a copy of the build folder of the ECO stage of ``476c174``; the hold pass, the final database, the GDS, the picture and ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran there (UTC, 26 December: hold pass 13:21 to 13:28, sign-off from 13:30 to 15:05).
 
-Sign-off command, every check that finished by 14:40 (from the run's log):
+Sign-off command: **SIGNOFF FAIL**, 26 checks passed, failed on drc and goals, open on ``routing`` (its pending row marked tool); not applicable: frozen, rebuilt, levels, faults, record. The command ended at 15:05; ``--record`` wrote runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -120,15 +120,24 @@ Sign-off command, every check that finished by 14:40 (from the run's log):
    * - LVS
      - pass, 27 of 27 items in 2,526 s
      - pass
+   * - DRC
+     - **fail**, 3 of 4 items in 4,729 s: ``rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1600.00, 1600.00)``
+     - pass with fill, 9,126 s
+   * - goals
+     - **fail**, 2 of 7: ``die_area_um2: 9.1373e+06 (at most 9.1143e+06)``, die 3,021.6 x 3,024 um, core 2,311.2 x 2,313.4 um
+     - pass, die 3,014.88 x 3,016.44 um
    * - routing
      - open on the row marked tool (``top_layer``)
      - the same
-   * - DRC
-     - not finished: the kit's main deck, single-threaded and flat, had run from 13:40 for two hours when the landing was due, and the landing ends every run
-     - clean with fill, 9,126 s
 
-The own checks of ``make signoff`` follow the sign-off command and so did not run in it. They were run on r11's database in the same checkout instead: ``check-insertion`` fails (latest register 3.731 ns at ``u_capture.held_odd[139]`` against 3.0 ns, SRAM clocks 0.786 ns ahead of the registers on average, inside 0.6 to 1.2 ns), ``check-layout`` passes 13 of 13, ``check-scan`` passes (4 chains of 2,633 to 2,634 flops), ``check-shift-capture`` passes (10,535 D and 264 GATE pins). ``check-em`` was not run, since it reads the sign-off report that the unfinished run had not written. ``make power-modes``: bypass 63.36 mW, worst drop VSS 0.59% (7.03 mV), worst EM 0.258 (VSS, Metal1); shift 48.11 mW, worst drop VSSA 0.45%, worst EM 0.083. ``make views`` built every view (not committed). Sign-off's power report sums the cells and SRAMs to 84.08 mW on the workload, to which the configuration adds 3.6 mW for the PLL; the recorded figure was not written.
+The recorded figures (runs/signoff.csv): synthesized cells 56,502 (r10 55,176), cell area 1.3475e6 um2, wire length 4.5711e6 um, power 87.677 mW (86.963), setup +0.171 ns, hold +0.001 ns.
 
+Two misses are new and both come from the flow, not from the repair's logic:
+
+- The floorplan stage sizes the core from the synthesized cell area at 52% starting utilization, so the repair's 1,326 more cells made the die 6.7 um wider and 7.6 um taller than the outline that the goals hold from RTL freeze. The next run keeps that outline in the floorplan stage instead (row ``dochart_arx:goals``).
+- The GDS stage's fill leaves the window at (1600, 1600) to (2400, 2400), the core's centre where the despreader and combiner meet, under 25% of Metal2, which release 1.1's routing did not (row ``dochart_arx:drc``). That window needs more Metal2 fill in the next run.
+
+``make signoff`` then ran the own checks: 11 of 13 steps passed. ``check-insertion`` fails (latest register 3.731 ns at ``u_capture.held_odd[139]`` against 3.0 ns, SRAM clocks 0.786 ns ahead of the registers on average, inside 0.6 to 1.2 ns). ``check-em`` passes (worst 0.220 of the limit, VSS on Metal1), and so do ``check-layout`` (13 of 13), ``check-scan`` (4 chains of 2,633 to 2,634 flops), ``check-shift-capture`` (10,535 D and 264 GATE pins) and ``reset-x``, with their fault runs. ``make power-modes``: bypass 63.36 mW, worst drop VSS 0.59% (7.03 mV), worst EM 0.258 (VSS, Metal1); shift 48.11 mW, worst drop VSSA 0.45%, worst EM 0.083. ``make views`` built every view (not committed).
 
 The worst paths by group, mode and corner are in runs/r11_timing_excerpt.rst (``make timing-report REPORT_RUN=r11``). The picture of the final database is runs/r11_final.png.
 
@@ -136,6 +145,7 @@ What was not done
 -----------------
 
 - The insertion delay limit is missed (pending row ``insertion``), now by 0.73 ns, 0.45 ns more than in release 1.1. No attempt at the tree was made in this run.
+- The outline and the Metal2 fill were not mended: both need the flow from the floorplan on, which did not fit in this session.
 - No simulation shows the two reset-crossing repairs: a zero-delay simulation cannot place an edge inside a flop's setup and hold window. The crossing check, which does not judge reset-domain crossings, passed with the read pointer's new reason.
 - The loop and skip tests are shorter than the faults' first reports, and release 1.1's loop fault is caught by the rate word only (README, Status).
 - A clean checkout runs the ECO stage and the hold pass again, since their stamps hash sign-off reports that hold the checkout's paths and the extraction's date.

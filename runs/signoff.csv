@@ -1,17 +1,17 @@
 name,figure,value
 dochart_arx,bench_combiner_loop_cycles,341
 dochart_arx,bench_user_chip_cycles,64
-dochart_arx,cell_area_um2,1.32653e+06
-dochart_arx,core_area_um2,5.31367e+06
-dochart_arx,die_area_um2,9.0942e+06
-dochart_arx,excepted_endpoints,12978
+dochart_arx,cell_area_um2,1.34748e+06
+dochart_arx,core_area_um2,5.34664e+06
+dochart_arx,die_area_um2,9.13732e+06
+dochart_arx,excepted_endpoints,13098
 dochart_arx,exceptions,34
-dochart_arx,hold_slack_ns,0.002193
+dochart_arx,hold_slack_ns,0.001128
 dochart_arx,max_delays_ns,8.51
 dochart_arx,multicycles,10
 dochart_arx,period_ns,42.55
-dochart_arx,power_mw,86.963
-dochart_arx,setup_slack_ns,0.036656
-dochart_arx,synth_cells,55176
-dochart_arx,timed_endpoints,96574
-dochart_arx,wire_length_um,4.63111e+06
+dochart_arx,power_mw,87.677
+dochart_arx,setup_slack_ns,0.171047
+dochart_arx,synth_cells,56502
+dochart_arx,timed_endpoints,97422
+dochart_arx,wire_length_um,4.57108e+06
