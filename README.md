@@ -64,7 +64,6 @@ Open (each sign-off miss stands in signoff/pending with its figure and cause):
 - PLL views: the antenna values on its LEF are the project's conservative assumption and must be replaced by the owners'; the nets into the output pads are not judged, since the kit's pad LEF gives no gate area;
 - the hold margin is thin: +0.001 ns at fast;
 - a clean checkout runs the ECO stage and the hold pass again (about 40 minutes), since their stamps hash sign-off reports that hold the checkout's paths and the extraction's date;
-- the release run's lock check reads N/A in a clean clone; `signoff lock` in the working tree passes;
 - the cell count, 1.8 times the plan (doc/plan.rst, Size); the weight clear after a core reset cannot be seen at the pins (interface note, Resets).
 
 ## Tools
