@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
 
 set site_width 0.48
 set row_height 3.78
-set core_side [expr {sqrt(($cell_area + $macro_area) / $target_utilization)}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+    error "core size $size um is not a multiple of $pitch um"
+  }
+}
 set core_offset [expr {$sealring_offset + $bondpad_size + $pad_height + $pad_to_core}]
 set core_llx [expr {ceil($core_offset / $site_width) * $site_width}]
 set core_lly [expr {ceil($core_offset / $row_height) * $row_height}]
@@ -44,6 +46,9 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 puts [format "Standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+  error [format "the cells fill %.1f%% of the core, more than %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -41,7 +41,13 @@ set pll_model views/arx_pll.v
 set dont_use_cells {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 
 # FLOORPLAN
+# The core keeps the outline of RTL freeze, which the frozen netlist filled to 52% of its area. A later
+# netlist is placed in the same outline, and the floorplan stage stops if it fills more than
+# max_utilization of it.
+set core_width 2307.36
+set core_height 2309.58
 set target_utilization 0.52
+set max_utilization 0.56
 set site CoreSite
 set io_site sg13g2_ioSite
 set io_corner_site sg13g2_cornerSite
