@@ -197,29 +197,40 @@ say(f"Activ and GatPoly fill: {count} tiles")
 # brought Metal3 and Metal4 over 26% in every window, and Metal2 to 24.0% in the two worst, so Metal2 to
 # Metal5 now keep 0.45 um from the metal and from each other (MFil.b and MFil.c ask 0.42 um).
 # Every pattern stays on one grid for the whole die, because patterns aligned to each piece of room
-# on its own came closer than MFil.b to each other. On Metal1 to Metal5 each pattern is then repeated
-# shifted by half a step in x and in y, which fills most of the gaps that one grid misses. A diagonal
-# shift as well added under 0.2% to Metal2 of the routed chip for about 20 s, so it is left out.
-# metal: (distance to metal, [(width, height, step in x, step in y), ...], shifts) in um and steps
+# on its own came closer than MFil.b to each other. Each pattern is then repeated shifted by a share of
+# its step in x and y, which fills most of the gaps that one grid misses: by half a step in x and in y
+# on every layer up to Metal5.
+# Run r11 left Metal2 at 24.95% in the window from (1200, 1200) at the core's centre (M2Fil.h) and
+# Metal3 at 27.1% in the one from (1200, 800). Metal2 and Metal3 therefore also take bars across the
+# routing direction and 1.0 x 2.4 um bars, and their bars and squares are repeated at every quarter
+# step in x and y. On r11's routed chip that raised those two windows to 27.4% and 28.8%
+# (runs/r12_fill_trial.py). Metal4 and Metal5 keep the half steps: Metal5 is at 59% of the die, close
+# to its 60% maximum.
+# metal: (distance to metal, [(width, height, step in x, step in y, shifts), ...]) in um and steps
 HALF_STEPS = ((0, 0), (0.5, 0), (0, 0.5))
+DIAGONAL = HALF_STEPS + ((0.5, 0.5),)
+QUARTERS = tuple((x / 4, y / 4) for x in range(4) for y in range(4))
+H = HALF_STEPS
 METAL_FILL = {
-    "Metal1": (0.5, [(3.6, 3.6, 4.4, 4.4), (4.4, 1.0, 5.0, 1.5), (1.0, 1.0, 1.5, 1.5)], HALF_STEPS),
-    "Metal2": (0.45, [(3.6, 3.6, 4.4, 4.4), (1.0, 4.4, 1.45, 4.85), (1.0, 1.0, 1.45, 1.45)], HALF_STEPS),
-    "Metal3": (0.45, [(3.6, 3.6, 4.4, 4.4), (4.4, 1.0, 4.85, 1.45), (1.0, 1.0, 1.45, 1.45)], HALF_STEPS),
-    "Metal4": (0.45, [(3.6, 3.6, 4.4, 4.4), (1.0, 4.4, 1.45, 4.85), (1.0, 1.0, 1.45, 1.45)], HALF_STEPS),
-    "Metal5": (0.45, [(3.6, 3.6, 4.4, 4.4), (4.4, 1.0, 4.85, 1.45), (1.0, 1.0, 1.45, 1.45)], HALF_STEPS),
-    "TopMetal1": (3.1, [(8.0, 8.0, 11.1, 11.1), (5.0, 5.0, 8.1, 8.1)], HALF_STEPS[:1]),
-    "TopMetal2": (3.1, [(8.0, 8.0, 11.1, 11.1), (5.0, 5.0, 8.1, 8.1)], HALF_STEPS[:1]),
+    "Metal1": (0.5, [(3.6, 3.6, 4.4, 4.4, H), (4.4, 1.0, 5.0, 1.5, H), (1.0, 1.0, 1.5, 1.5, H)]),
+    "Metal2": (0.45, [(3.6, 3.6, 4.4, 4.4, DIAGONAL), (1.0, 4.4, 1.45, 4.85, QUARTERS), (4.4, 1.0, 4.85, 1.45, QUARTERS),
+                      (1.0, 2.4, 1.45, 2.85, QUARTERS), (1.0, 1.0, 1.45, 1.45, QUARTERS)]),
+    "Metal3": (0.45, [(3.6, 3.6, 4.4, 4.4, DIAGONAL), (4.4, 1.0, 4.85, 1.45, QUARTERS), (1.0, 4.4, 1.45, 4.85, QUARTERS),
+                      (1.0, 2.4, 1.45, 2.85, QUARTERS), (1.0, 1.0, 1.45, 1.45, QUARTERS)]),
+    "Metal4": (0.45, [(3.6, 3.6, 4.4, 4.4, H), (1.0, 4.4, 1.45, 4.85, H), (1.0, 1.0, 1.45, 1.45, H)]),
+    "Metal5": (0.45, [(3.6, 3.6, 4.4, 4.4, H), (4.4, 1.0, 4.85, 1.45, H), (1.0, 1.0, 1.45, 1.45, H)]),
+    "TopMetal1": (3.1, [(8.0, 8.0, 11.1, 11.1, H[:1]), (5.0, 5.0, 8.1, 8.1, H[:1])]),
+    "TopMetal2": (3.1, [(8.0, 8.0, 11.1, 11.1, H[:1]), (5.0, 5.0, 8.1, 8.1, H[:1])]),
 }
-for metal, (distance, tiles, shifts) in METAL_FILL.items():
+for metal, (distance, tiles) in METAL_FILL.items():
     number = METALS[metal]
     layers = [layout.layer(number, DRAWING), layout.layer(number, PIN)]
     drawn = own_shapes(number) + instance_boxes(layers, masters - fillers) + filler_shapes(number)
     room = usable - drawn.sized(um(distance)) - nofill(number)
     counts = []
-    for width, height, *steps in tiles:
+    for width, height, step_x, step_y, shifts in tiles:
         count, room = fill(f"fill_{metal.lower()}_{width:g}x{height:g}", [((number, FILLER), (0, 0, width, height))],
-                           steps, room, distance, shifts)
+                           (step_x, step_y), room, distance, shifts)
         counts.append(str(count))
     say(f"{metal} fill: {' + '.join(counts)} tiles")
 
