@@ -16,6 +16,60 @@ set_propagated_clock [all_clocks]
 source flow/wire_rc.tcl
 set_dont_use $dont_use_cells
 
+# DONT_TOUCH LOADS
+# repair_design cannot put a buffer ahead of a dont_touch input (RSZ-3006), which stopped run r12 on the TX
+# clock divider: tx_phase_1 reached the TX clock buffer over 540 um. A signal net that reaches a dont_touch
+# input from afar gives that input a buffer of its own beside the driver, and repair leaves the new net alone.
+proc isolate_dont_touch_loads {min_length master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach load [$inst getITerms] {
+      set net [$load getNet]
+      if {$net eq "NULL" || ![$load isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [llength [$net getITerms]] < 3} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x0 y0
+      lassign [$load getAvgXY] found x1 y1
+      set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      if {$length < $min_length} {
+        continue
+      }
+      incr count
+      set buffer [odb::dbInst_create $block $master dont_touch_driver_$count]
+      $buffer setLocation [[$driver getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      $load disconnect
+      [$buffer findITerm A] connect $net
+      set branch [odb::dbNet_create $block dont_touch_driver_${count}_x]
+      [$buffer findITerm X] connect $branch
+      $load connect $branch
+      $branch setDoNotTouch 1
+      puts [format "dont_touch load %s/%s: %.0f um from %s, driven by %s" [$inst getName] [[$load getMTerm] getName] \
+        $length [[$driver getInst] getName] [$buffer getName]]
+    }
+  }
+}
+
+isolate_dont_touch_loads 200.0 sg13g2_buf_8
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
 # ANTENNAS
 # Global routing is redone in this session, since the incremental router needs its own state.
 set_routing_layers -signal $signal_layers -clock $clock_layers
