@@ -51,7 +51,7 @@ proc isolate_dont_touch_loads {min_length master_name} {
       }
       incr count
       set buffer [odb::dbInst_create $block $master dont_touch_driver_$count]
-      $buffer setLocation [[$driver getInst] getLocation]
+      $buffer setLocation {*}[[$driver getInst] getLocation]
       $buffer setPlacementStatus PLACED
       $load disconnect
       [$buffer findITerm A] connect $net
