@@ -19,14 +19,15 @@ set_dont_use $dont_use_cells
 # DONT_TOUCH LOADS
 # repair_design cannot put a buffer ahead of a dont_touch input (RSZ-3006), which stopped run r12 on the TX
 # clock divider: tx_phase_1 reached the TX clock buffer over 540 um. A signal net that reaches a dont_touch
-# input from afar gives that input a buffer of its own beside the driver, and repair leaves the new net alone.
+# clock buffer from afar gives that buffer a driver of its own beside the net's driver, and repair leaves the
+# new net alone.
 proc isolate_dont_touch_loads {min_length master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   set count 0
   foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
     foreach load [$inst getITerms] {
@@ -53,11 +54,13 @@ proc isolate_dont_touch_loads {min_length master_name} {
       set buffer [odb::dbInst_create $block $master dont_touch_driver_$count]
       $buffer setLocation {*}[[$driver getInst] getLocation]
       $buffer setPlacementStatus PLACED
+      $inst setDoNotTouch 0
       $load disconnect
       [$buffer findITerm A] connect $net
       set branch [odb::dbNet_create $block dont_touch_driver_${count}_x]
       [$buffer findITerm X] connect $branch
       $load connect $branch
+      $inst setDoNotTouch 1
       $branch setDoNotTouch 1
       puts [format "dont_touch load %s/%s: %.0f um from %s, driven by %s" [$inst getName] [[$load getMTerm] getName] \
         $length [[$driver getInst] getName] [$buffer getName]]
