@@ -67,11 +67,6 @@ remove_fillers
 set insts_before [inst_state]
 set nets_before [net_state]
 
-# REPAIR
-remove_fillers
-set insts_before [inst_state]
-set nets_before [net_state]
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -83,6 +78,73 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 global_route
 global_route -start_incremental
+
+# EARLY PORT REGISTERS
+# The ECO stage moves late port registers up the clock tree. A port register that sign-off finds too early
+# (run r12: the lock status synchronizer's output, 0.502 ns ahead of the mean in bypass at slow) gets a clock
+# buffer beside it, shared with the flop that drives its D, so that the hold between the two stays as it was.
+# Its clock comes about 0.1 ns later at slow a buffer.
+set early_port_margin 0.05
+set early_port_buffer sg13g2_buf_1
+
+proc early_port_registers {report margin master} {
+  if {![file exists $report]} {
+    error "early port registers: $report is missing"
+  }
+  set f [open $report]
+  set text [read $f]
+  close $f
+  set pattern {port_skew/[a-z]+/[a-z0-9_]+/[A-Za-z0-9_*]+ ([0-9.]+) ns \(at most ([0-9.]+)\), ([^ ]+)/CLK at ([0-9.]+), mean ([0-9.]+)}
+  if {[string first "port_skew/" $text] < 0} {
+    error "early port registers: $report has no port_skew item"
+  }
+  set delays [dict create]
+  foreach {match skew limit register arrival mean} [regexp -all -inline $pattern $text] {
+    if {$arrival >= $mean || $skew < $limit - $margin} continue
+    set need [expr {$skew - $limit + $margin}]
+    if {![dict exists $delays $register] || [dict get $delays $register] < $need} {
+      dict set delays $register $need
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {register need} $delays {
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+      error "early port registers: no instance $register"
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    set sinks [list $clock_iterm]
+    set source [lindex [eco_net_driver [[$inst findITerm D] getNet]] 0]
+    if {$source ne "" && [[$source getInst] findITerm CLK] ne "NULL"} {
+      set source_clock [[$source getInst] findITerm CLK]
+      if {[$source_clock getNet] eq $clock_net} {
+        lappend sinks $source_clock
+      }
+    }
+    set levels [expr {max(1, int(ceil($need / 0.1)))}]
+    lassign [eco_pin_xy $clock_iterm] x y
+    set net_in $clock_net
+    for {set level 1} {$level <= $levels} {incr level} {
+      incr count
+      set buffer [eco_new_buffer $master hold_pass_port_clock_$count $x $y]
+      [$buffer findITerm A] connect $net_in
+      set net_in [odb::dbNet_create $block hold_pass_port_clock_${count}_x]
+      $net_in setSigType CLOCK
+      [$buffer findITerm X] connect $net_in
+    }
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net_in
+    }
+    puts [format "early port registers: %s %.3f ns early, %d buffers ahead of %d clock pins" $register $need $levels [llength $sinks]]
+  }
+  puts "early port registers: $count buffers"
+}
+
+source flow/eco_buffers.tcl
+early_port_registers [file dirname $::env(HOLD_MODE_TIMING)]/report.json $early_port_margin $early_port_buffer
 
 # HOLD LEFT BY THE ECO STAGE
 # The ECO stage lifts the endpoints that sign-off finds short of hold on the routed database, and its own
