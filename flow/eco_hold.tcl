@@ -94,12 +94,14 @@ proc early_port_registers {report margin master} {
   set f [open $report]
   set text [read $f]
   close $f
-  set pattern {port_skew/[a-z]+/[a-z0-9_]+/[A-Za-z0-9_*]+ ([0-9.]+) ns \(at most ([0-9.]+)\), ([^ ]+)/CLK at ([0-9.]+), mean ([0-9.]+)}
-  if {[string first "port_skew/" $text] < 0} {
-    error "early port registers: $report has no port_skew item"
+  set pattern {"port_skew/[^"]+",\s*"status":\s*"[a-z]+",\s*"text":\s*"([0-9.]+) ns \(at most ([0-9.]+)\), ([^ ]+)/CLK at ([0-9.]+), mean ([0-9.]+)}
+  set items [regexp -all {"port_skew/} $text]
+  set matches [regexp -all -inline $pattern $text]
+  if {$items == 0 || [llength $matches] != 6 * $items} {
+    error "early port registers: [expr {[llength $matches] / 6}] of $items port_skew items in $report parsed"
   }
   set delays [dict create]
-  foreach {match skew limit register arrival mean} [regexp -all -inline $pattern $text] {
+  foreach {match skew limit register arrival mean} $matches {
     if {$arrival >= $mean || $skew < $limit - $margin} continue
     set need [expr {$skew - $limit + $margin}]
     if {![dict exists $delays $register] || [dict get $delays $register] < $need} {
