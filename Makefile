@@ -39,7 +39,7 @@ ECO_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco.tcl flow/eco_buffers.t
   $(MODE_TIMING) $(SDC) $(VIEWS)
 HOLD_MODE_TIMING := $(foreach mode,func bypass shift,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
   $(FLOW)/8_eco_signoff/timing/$(mode)/$(corner)/sta.tsv))
-HOLD_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco_hold.tcl flow/mode_hold.tcl $(FLOW)/8_eco.odb \
+HOLD_INPUTS := flow/settings.tcl flow/wire_rc.tcl flow/eco_hold.tcl flow/eco_buffers.tcl flow/mode_hold.tcl $(FLOW)/8_eco.odb \
   $(FLOW)/8_eco_signoff/parasitics/slow_1p08V_125C.spef $(FLOW)/8_eco_signoff/parasitics/fast_1p32V_m40C.spef \
   $(HOLD_MODE_TIMING) $(SDC) $(VIEWS)
 FINAL_INPUTS := flow/settings.tcl flow/final.tcl $(FLOW)/9_hold.odb

@@ -11,11 +11,14 @@
 # smaller of the two. The cells of $mode_hold_cells are tried from the slowest: a chain whose slow delay would not
 # leave 0.3 ns of setup slack in this session gives way to one of a faster cell, and an endpoint that no chain fits
 # is left alone and printed. A missing report, or one without slack rows, stops the stage.
+# Where no chain fits, the cells are tried once more for a slack of $mode_hold_floor only, which still met
+# in run r12 what the 0.3 ns kept for setup refused at the full target (u_combiner.square_in[26]).
 
 set mode_hold_select 0.02
 set mode_hold_target 0.10
 set mode_hold_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set mode_hold_setup_keep 0.30
+set mode_hold_floor 0.01
 
 proc mode_hold_corner_role {corner} {
   foreach role {slow typ fast} {
@@ -124,7 +127,7 @@ proc mode_hold_insert {load_iterm name x y cell} {
 }
 
 proc mode_hold_repair {timing_dir} {
-  global mode_hold_select mode_hold_target mode_hold_cells mode_hold_setup_keep
+  global mode_hold_select mode_hold_target mode_hold_cells mode_hold_setup_keep mode_hold_floor
   set deficits [mode_hold_deficits $timing_dir $mode_hold_select $mode_hold_target]
   set block [ord::get_db_block]
   set chains 0
@@ -146,33 +149,41 @@ proc mode_hold_repair {timing_dir} {
       lassign [[$load_iterm getInst] getLocation] x y
     }
     set placed 0
-    foreach cell $mode_hold_cells {
-      set first [mode_hold_insert $load_iterm mode_hold_${chains}_0 $x $y $cell]
-      set first_name [$first getName]
-      set d_slow [mode_hold_arc_delay $first_name slow]
-      set d_fast [mode_hold_arc_delay $first_name fast]
-      set count 1
-      foreach role {slow typ fast} {
-        if {![dict exists $need $role]} continue
-        set d [expr {$role eq "slow" ? $d_slow : $d_fast}]
-        set n [expr {int(ceil([dict get $need $role] / $d))}]
-        if {$n > $count} {
-          set count $n
+    foreach relief [list 0.0 [expr {max(0.0, $mode_hold_target - $mode_hold_floor)}]] {
+      foreach cell $mode_hold_cells {
+        set first [mode_hold_insert $load_iterm mode_hold_${chains}_0 $x $y $cell]
+        set first_name [$first getName]
+        set d_slow [mode_hold_arc_delay $first_name slow]
+        set d_fast [mode_hold_arc_delay $first_name fast]
+        set count 1
+        foreach role {slow typ fast} {
+          if {![dict exists $need $role]} continue
+          set d [expr {$role eq "slow" ? $d_slow : $d_fast}]
+          set n [expr {int(ceil(([dict get $need $role] - $relief) / $d))}]
+          if {$n > $count} {
+            set count $n
+          }
         }
+        if {$setup eq "" || $setup >= 1e9 || $setup - $count * $d_slow >= $mode_hold_setup_keep} {
+          set placed 1
+          break
+        }
+        puts [format "mode hold: %s: %d x %s (%.3f ns at slow) against %.3f ns of setup slack is too slow" \
+          $endpoint $count $cell [expr {$count * $d_slow}] $setup]
+        # The trial cell comes out again: the load goes back on its net, and the cell and its output net go.
+        set in_net [[$first findITerm A] getNet]
+        set out_net [[$first findITerm X] getNet]
+        $load_iterm disconnect
+        $load_iterm connect $in_net
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $out_net
       }
-      if {$setup eq "" || $setup >= 1e9 || $setup - $count * $d_slow >= $mode_hold_setup_keep} {
-        set placed 1
+      if {$placed} {
+        if {$relief > 0.0} {
+          puts [format "mode hold: %s: chain for a slack of %.2f ns only" $endpoint $mode_hold_floor]
+        }
         break
       }
-      puts [format "mode hold: %s: %d x %s (%.3f ns at slow) against %.3f ns of setup slack is too slow" \
-        $endpoint $count $cell [expr {$count * $d_slow}] $setup]
-      # The trial cell comes out again: the load goes back on its net, and the cell and its output net go.
-      set in_net [[$first findITerm A] getNet]
-      set out_net [[$first findITerm X] getNet]
-      $load_iterm disconnect
-      $load_iterm connect $in_net
-      odb::dbInst_destroy $first
-      odb::dbNet_destroy $out_net
     }
     if {!$placed} {
       puts "mode hold: $endpoint left alone"
