@@ -161,6 +161,9 @@ proc mode_hold_insert {load_iterm name x y cell} {
 }
 set mode_hold_select 0.0
 set mode_hold_target 0.05
+# No setup repair follows this pass, and the session reads setup with sign-off's own extraction, so less is
+# kept than in the ECO stage. It read 0.546 ns at u_combiner.square_in[26] where sign-off read 0.795 ns (run r12).
+set mode_hold_setup_keep 0.15
 mode_hold_repair $::env(HOLD_MODE_TIMING)
 
 set unchanged {}
