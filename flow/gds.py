@@ -222,6 +222,8 @@ METAL_FILL = {
     "TopMetal1": (3.1, [(8.0, 8.0, 11.1, 11.1, H[:1]), (5.0, 5.0, 8.1, 8.1, H[:1])]),
     "TopMetal2": (3.1, [(8.0, 8.0, 11.1, 11.1, H[:1]), (5.0, 5.0, 8.1, 8.1, H[:1])]),
 }
+# Least space between fill tiles (MFil.b, TM1Fil.b, TM2Fil.b)
+FILL_SPACE = {"Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42, "Metal5": 0.42, "TopMetal1": 3.0, "TopMetal2": 3.0}
 for metal, (distance, tiles) in METAL_FILL.items():
     number = METALS[metal]
     layers = [layout.layer(number, DRAWING), layout.layer(number, PIN)]
@@ -233,6 +235,27 @@ for metal, (distance, tiles) in METAL_FILL.items():
                            (step_x, step_y), room, distance, shifts)
         counts.append(str(count))
     say(f"{metal} fill: {' + '.join(counts)} tiles")
+
+    # fill_region keeps the space only inside the piece of room that took a tile. Where a tile's margin and
+    # a wire's keep-out left two pieces a fraction of a micron apart, a later tile came 0.34 um from an
+    # earlier one (M2Fil.b, run r12). Tiles closer than the rule to another tile come out again.
+    cells = [layout.cell(f"fill_{metal.lower()}_{width:g}x{height:g}").cell_index() for width, height, *_ in tiles]
+    iterator = top.begin_shapes_rec(layout.layer(number, FILLER))
+    iterator.max_depth = 1
+    close = db.Region(iterator).merged().space_check(um(FILL_SPACE[metal])).polygons()
+    removed = 0
+    for marker in close.each():
+        box = marker.bbox().enlarged(1, 1)
+        while True:
+            hits = [instance for instance in top.each_overlapping_inst(box) if instance.cell_index in cells]
+            if not hits:
+                break
+            tile = layout.cell(hits[0].cell_index).bbox()
+            filled[number] -= hits[0].size() * tile.width() * tile.height() * dbu * dbu
+            hits[0].delete()
+            removed += 1
+    if removed:
+        say(f"{metal} fill: {removed} tiles closer than {FILL_SPACE[metal]:g} um to another taken out")
 
 
 # DENSITY
