@@ -207,7 +207,7 @@ Each converter group's clock pad sits between its data pads, next to its CNV pad
 Floorplan
 ---------
 
-The outline comes from the 52% starting utilization: standard-cell area of the synthesized netlist plus the twelve SRAMs (1.802 mm2) and the PLL (0.032 mm2), over the core area. The first synthesis gave about 0.92 mm2 of cells, so the core is about 2,307 x 2,310 um, and with the pad ring (180 um pad cells, bond pads and the space for a seal ring) the die is about 3,018 x 3,020 um. The flow computes and prints these figures at every run (``flow/floorplan.tcl``); the table in the runs folder names the run that gave them.
+The outline comes from the 52% starting utilization: standard-cell area of the synthesized netlist plus the twelve SRAMs (1.802 mm2) and the PLL (0.032 mm2), over the core area. The first synthesis gave about 0.92 mm2 of cells, so the core is about 2,307 x 2,310 um, and with the pad ring (180 um pad cells, bond pads and the space for a seal ring) the die is about 3,018 x 3,020 um. Since run r12 the flow keeps the outline of RTL freeze fixed (``flow/settings.tcl``, FLOORPLAN) and prints the utilization that the current netlist gives in it; the floorplan stage stops above 56% (``flow/floorplan.tcl``). The repaired netlist of runs r11 and r12 has 942,853 um2 of standard cells and fills 52.1% of that core.
 
 SRAMs are horizontal strips with all pins on the bottom edge in Metal2, and they block Metal1 to Metal4. They are placed R0 (pins down) or MX (pins up), never rotated. Vertical routing cannot cross an SRAM row. Each row's west SRAM stands 10 um from the core's west edge and its east SRAM 10 um from the east edge, so that the room between them lines up in every row as one central spine, 695 um wide in the rows of two history banks, which carries the vertical routes and the logic that serves every row. Run r05 started the rows 320 um from the west edge with 40 um between their SRAMs: its nets between channels A and B were routed round the double row of ``hist2`` to ``hist5`` and made its worst paths (runs folder, record r05, Where the routed wires go round). From the top of the core:
 
@@ -309,7 +309,7 @@ The RTL is frozen at commit ``393d5c7``, the last change to ``rtl/``. The first 
 
 Run r06 changed the chip top, ``rtl/dochart_arx.sv``, for a report: sign-off's equiv and rtl checks of r05 found the analog pads' ``pad`` pins on the VDDA and VSSA supply nets in the layout but on a signal net in the synthesized netlist and open in the final one. The RTL now leaves those pins and the PLL's ``VDDA`` and ``VSSA`` open. The floorplan stage makes the two supply nets on the pads' pins before it places the bond pads, so that each net has its bond pad as a block pin, and the power grid stage joins the PLL's pins to them. No logic changed. (In r06 itself the power grid stage made the nets, after the bond pads, which left the analog bond pads unconnected; the record of r06 gives what that broke.)
 
-The repair of release 1.1's faults changed ``rtl/`` at commit ``aa3a690``: the Doppler loop's integrator keeps fractional bits, skip packets and reads are paced by the output queue, the input queue's read pointer is a single Gray register, and the RX events are registered beside the pairs they compare. The loop and pacing repairs answer failing bench runs (``loop_still``, ``loop_doppler``, ``skip_burst``). The pointer and event repairs close windows in two reset crossings, which a zero-delay simulation cannot show. The chip was laid out anew from that RTL (runs folder, record r11_repair). The outline goals below stayed as they were; r11's floorplan, sized from the larger netlist, exceeds them by about 4 um a side and must keep the frozen outline instead.
+The repair of release 1.1's faults changed ``rtl/`` at commit ``aa3a690``: the Doppler loop's integrator keeps fractional bits, skip packets and reads are paced by the output queue, the input queue's read pointer is a single Gray register, and the RX events are registered beside the pairs they compare. The loop and pacing repairs answer failing bench runs (``loop_still``, ``loop_doppler``, ``skip_burst``). The pointer and event repairs close windows in two reset crossings, which a zero-delay simulation cannot show. The chip was laid out anew from that RTL (runs folder, records r11_repair and r12_outline). The outline goals below stayed as they were. Run r11's floorplan, sized from the larger netlist, exceeded them by about 4 um a side; since run r12 the floorplan keeps the frozen outline, and r12 meets the goals.
 
 The outline comes from the frozen netlist at 52% starting utilization: 932,972 um2 of standard cells and 1,834,324 um2 of SRAMs and PLL give a core of 2,307.36 x 2,309.58 um and a die of 3,017.76 x 3,020.22 um. The sign-off configuration holds both as goals.
 

@@ -159,3 +159,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations; LVS clean; DRC fails on M2Fil.h in one window; outline over its goals
      - 56,502 synthesized
      - 1.347 routed (59.5% of the core with the SRAMs and PLL)
+   * - r12
+     - the frozen outline in the floorplan (commit 04e7ba3), more Metal2 and Metal3 fill (d9e63ac, 6490480), a driver for the TX clock buffer in the route stage (7912c89), early port registers and shorter hold chains in the hold pass (6475034), from the floorplan on with r11's netlist, then make signoff; record r12_outline
+     - sign-off +0.117 (-1.46 at global route)
+     - sign-off 0 (-47.82 at global route)
+     - sign-off met in every mode and corner (worst +0.001 at fast)
+     - 0
+     - 0 router violations, 0 antenna violations; LVS clean; DRC clean with fill after the fill stage's spacing repair (the first sign-off failed M2Fil.b on two tiles); outline as frozen
+     - 56,502 synthesized
+     - 1.344 routed (59.6% of the core with the SRAMs and PLL)

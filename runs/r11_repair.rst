@@ -135,7 +135,7 @@ The recorded figures (runs/signoff.csv): synthesized cells 56,502 (r10 55,176), 
 Two misses are new and both come from the flow, not from the repair's logic:
 
 - The floorplan stage sizes the core from the synthesized cell area at 52% starting utilization, so the repair's 1,326 more cells made the die 6.7 um wider and 7.6 um taller than the outline that the goals hold from RTL freeze. The next run keeps that outline in the floorplan stage instead (row ``dochart_arx:goals``).
-- The GDS stage's fill leaves the window at (1600, 1600) to (2400, 2400), the core's centre where the despreader and combiner meet, under 25% of Metal2, which release 1.1's routing did not (row ``dochart_arx:drc``). That window needs more Metal2 fill in the next run.
+- The GDS stage's fill leaves the window from (1200, 1200) to (2000, 2000), centred on the (1600, 1600) that the DRC item names at the core's centre where the despreader and combiner meet, under 25% of Metal2, which release 1.1's routing did not (row ``dochart_arx:drc``). That window needs more Metal2 fill in the next run.
 
 ``make signoff`` then ran the own checks: 11 of 13 steps passed. ``check-insertion`` fails (latest register 3.731 ns at ``u_capture.held_odd[139]`` against 3.0 ns, SRAM clocks 0.786 ns ahead of the registers on average, inside 0.6 to 1.2 ns). ``check-em`` passes (worst 0.220 of the limit, VSS on Metal1), and so do ``check-layout`` (13 of 13), ``check-scan`` (4 chains of 2,633 to 2,634 flops), ``check-shift-capture`` (10,535 D and 264 GATE pins) and ``reset-x``, with their fault runs. ``make power-modes``: bypass 63.36 mW, worst drop VSS 0.59% (7.03 mV), worst EM 0.258 (VSS, Metal1); shift 48.11 mW, worst drop VSSA 0.45%, worst EM 0.083. ``make views`` built every view (not committed).
 
