@@ -435,7 +435,7 @@ Resets
      - the core domain
 
 - No port accepts a transfer while the logic behind it is in reset. During a core reset, the input framer drops whole packets and counts them; packets already in the input queue wait and are applied after the reset. A core reset packet is taken from the queue once and never applied again.
-- After ``rst_n`` rises, a packet that starts within four ``host_rx_clk`` cycles, or that the chip reset cut, is dropped and counted. In bypass the next packet is accepted; in func packets are accepted once ``pll_lock`` is high.
+- After ``rst_n`` rises, a packet that starts within four ``host_rx_clk`` cycles may be dropped, and a packet that the chip reset cut is dropped. Such a dropped packet may be counted in ``RX_DROPS``. In bypass the next packet is accepted; in func packets are accepted once ``pll_lock`` is high.
 - A lock loss resets the core at any moment of a core cycle. A packet that leaves the input queue in that cycle is either lost or stays in the queue and is applied once after the reset. A core reset packet in that cycle is either applied once after the reset or lengthens the lock's core reset by 16 core cycles.
 - Weights are cleared in 512 core cycles after every core reset; no job is admitted until that is done.
 - After a core reset ends, ``adc_sclk`` and ``adc_cnv`` restart in phase with the frame, ``adc_cnv`` stays low for the first 2 core cycles, and the first decision can follow only after history has filled.
