@@ -116,6 +116,10 @@ if {[info exists ::env(ECO_MODE_TIMING)]} {
   mode_hold_repair $build_dir/7_route_signoff/timing
 }
 repair_timing -hold -hold_margin 0.05
+# Clock tree detours (flow/eco_buffers.tcl), after the repairs, which would read the nets that they change
+# without sign-off's parasitics.
+eco_detour_leaf_clocks
+eco_sram_tap_bypass
 
 set unchanged {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -358,3 +358,118 @@ proc eco_mean_arrival {pins} {
   }
   return [expr {$sum / $count}]
 }
+
+# CLOCK TREE DETOURS
+# Run after the stage's repairs, since a net whose pins change loses sign-off's parasitics in this session and
+# keeps only a lumped estimate, which would show the whole branch below it early to the setup and hold repair.
+# Their timing is read by sign-off on the stage's database, and the hold pass mends what they leave.
+#
+# eco_detour_leaf_clocks: a leaf buffer of a register tree whose latest clock pin arrives more than
+#   $eco_detour_late after the PLL pin at slow, and whose parent buffer lies more than $eco_detour_um farther
+#   from it than the grandparent buffer does, takes its clock from the grandparent's net. The tree builder can
+#   cluster such a leaf under a parent far away, so that its clock runs out along one long wire and back along
+#   another; the slew at the end of each wire also slows the buffer it drives.
+set eco_detour_late 3.2
+set eco_detour_um 300.0
+
+proc eco_detour_leaf_clocks {} {
+  global eco_detour_late eco_detour_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  eco_update_timing
+  set origin [eco_clock_arrival [get_pins $::pll_instance/CLK]]
+  if {$origin eq ""} {
+    error "eco buffers: clk_core has no arrival at $::pll_instance/CLK"
+  }
+  # Latest arrival at each leaf buffer's clock pins
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+    set arrival [eco_clock_arrival $pin]
+    if {$arrival eq "" || $arrival - $origin <= $eco_detour_late} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set drivers [eco_net_driver [$iterm getNet]]
+    if {[llength $drivers] != 1} continue
+    set leaf [[lindex $drivers 0] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+    set name [$leaf getName]
+    if {![dict exists $leaves $name] || [dict get $leaves $name] < $arrival - $origin} {
+      dict set leaves $name [expr {$arrival - $origin}]
+    }
+  }
+  set moved 0
+  foreach name [lsort [dict keys $leaves]] {
+    set leaf [$block findInst $name]
+    set leaf_in [$leaf findITerm A]
+    set parent_net [$leaf_in getNet]
+    set drivers [eco_net_driver $parent_net]
+    if {[llength $drivers] != 1} continue
+    set parent [[lindex $drivers 0] getInst]
+    if {![string match sg13g2_buf_* [[$parent getMaster] getName]]} continue
+    set grand_net [[$parent findITerm A] getNet]
+    set drivers [eco_net_driver $grand_net]
+    if {[llength $drivers] != 1} continue
+    set grand_out [lindex $drivers 0]
+    if {![string match sg13g2_buf_* [[[$grand_out getInst] getMaster] getName]]} continue
+    lassign [eco_pin_xy $leaf_in] lx ly
+    lassign [eco_pin_xy [lindex [eco_net_driver $parent_net] 0]] px py
+    lassign [eco_pin_xy $grand_out] gx gy
+    set parent_um [expr {double(abs($lx - $px) + abs($ly - $py)) / $dbu}]
+    set grand_um [expr {double(abs($lx - $gx) + abs($ly - $gy)) / $dbu}]
+    set loads [expr {[llength [$grand_net getITerms]] - 1}]
+    if {$parent_um - $grand_um <= $eco_detour_um || $loads >= 8} {
+      puts [format "eco buffers: leaf %s, latest sink %.3f ns, parent %s %.0f um, grandparent %s %.0f um with %d loads: left alone" \
+        $name [dict get $leaves $name] [$parent getName] $parent_um [[$grand_out getInst] getName] $grand_um $loads]
+      continue
+    }
+    $leaf_in disconnect
+    $leaf_in connect $grand_net
+    eco_estimate_wire $parent_net
+    eco_estimate_wire $grand_net
+    puts [format "eco buffers: leaf %s, latest sink %.3f ns, moved from %s (%.0f um) to the net of %s (%.0f um)" \
+      $name [dict get $leaves $name] [$parent getName] $parent_um [[$grand_out getInst] getName] $grand_um]
+    incr moved
+  }
+  puts "eco buffers: [dict size $leaves] leaf buffers with a clock pin later than $eco_detour_late ns, $moved moved up the tree"
+  return $moved
+}
+
+# eco_sram_tap_bypass: an SRAM clock pin that is the only load of its tree buffer and arrives more than
+#   $eco_sram_tap_late after the SRAMs' mean at slow is joined to that buffer's input net, and the buffer goes.
+#   The SRAM clocks are to lead the registers by 0.6 to 1.2 ns on average, and the detours that the leaf move
+#   takes out bring the registers' mean earlier.
+set eco_sram_tap_late 0.05
+
+proc eco_sram_tap_bypass {} {
+  global eco_sram_tap_late
+  set block [ord::get_db_block]
+  eco_update_timing
+  set pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "name == A_CLK || name == B_CLK"]
+  if {[llength $pins] == 0} {
+    error "eco buffers: no SRAM clock pin"
+  }
+  set mean [eco_mean_arrival $pins]
+  set bypassed 0
+  foreach pin $pins {
+    set arrival [eco_clock_arrival $pin]
+    if {$arrival eq "" || $arrival <= $mean + $eco_sram_tap_late} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set drivers [eco_net_driver $net]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set tap [[lindex $drivers 0] getInst]
+    if {![string match sg13g2_buf_* [[$tap getMaster] getName]]} continue
+    set tap_name [$tap getName]
+    set input_net [[$tap findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+    $iterm connect $input_net
+    eco_estimate_wire $input_net
+    puts [format "eco buffers: SRAM clock pin %s, %.3f ns at slow against a mean of %.3f ns, joined to the input net of %s, which goes" \
+      [get_full_name $pin] $arrival $mean $tap_name]
+    incr bypassed
+  }
+  puts "eco buffers: $bypassed SRAM clock taps with a single load bypassed"
+  return $bypassed
+}
