@@ -1356,7 +1356,13 @@ module dochart_arx_tb;
     ref_half = 5 * core_period / 2;
     u_converters.core_period = core_period;
     u_monitor.core_period = core_period;
-    reset_window_open();
+    // From a random start the pins are judged from the end of the first chip reset below, which clears the
+    // random state; until then a random flop may drive irq or host_tx_valid high.
+    if (random_start && !single_reset) begin
+      irq_low_required = 0;
+      u_monitor.ignoring = 1;
+    end else
+      reset_window_open();
     rst_n = 1;
     ref_running = 1;
     #1;
@@ -1367,8 +1373,6 @@ module dochart_arx_tb;
     // A first chip reset drives the synchronizers' outputs high, and the judged reset below then clears
     // those flops from their random state, as the reset level does in silicon at power-up.
     if (random_start && !single_reset) begin
-      irq_low_required = 0;
-      u_monitor.ignoring = 1;
       rst_n = 0;
       #(CHIP_RESET_LENGTH);
       rst_n = 1;
