@@ -168,3 +168,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations; LVS clean; DRC clean with fill after the fill stage's spacing repair (the first sign-off failed M2Fil.b on two tiles); outline as frozen
      - 56,502 synthesized
      - 1.344 routed (59.6% of the core with the SRAMs and PLL)
+   * - r13
+     - the ECO stage on r12's routed database moves the latest registers' leaf buffer off a parent 534 um away to its grandparent's net and joins the latest SRAM clock pin to its lone tap buffer's input net (commit 4499474), the bench's random-start power-up judged from the end of its first chip reset (3f960cf), then make signoff; record r13_insertion
+     - sign-off +0.138
+     - sign-off 0
+     - sign-off met in every mode and corner (worst +0.002 at fast)
+     - 0
+     - 0 router violations, 0 antenna violations; LVS clean; DRC clean with fill; outline as frozen
+     - 56,502 synthesized
+     - 1.344 routed (59.6% of the core with the SRAMs and PLL)
