@@ -36,7 +36,7 @@ Changes
 
 Commit ``4499474`` adds two steps to the ECO stage (``flow/eco_buffers.tcl``). They run after the stage's repairs, since the changed nets lose sign-off's parasitics in that session.
 
-- ``eco_detour_leaf_clocks``: a register leaf buffer whose latest clock pin is more than 3.2 ns after the PLL pin, and whose parent lies over 300 um farther from it than its grandparent, takes its clock from the grandparent's net, where that net has fewer than eight loads. Of the 33 leaves past 3.2 ns in the stage's session, only ``clkbuf_leaf_67`` qualified. It moved to ``clkbuf_4_4_0``'s net. The other 32 lie within 300 um of that rule, or their grandparent's net has eight loads already.
+- ``eco_detour_leaf_clocks``: a register leaf buffer whose latest clock pin is more than 3.2 ns after the PLL pin, and whose parent lies over 300 um farther from it than its grandparent, takes its clock from the grandparent's net, where that net has fewer than eight loads. Of the 33 leaves past 3.2 ns in the stage's session, only ``clkbuf_leaf_67`` qualified. It moved to ``clkbuf_4_4_0``'s net. For each of the other 32, the parent is at most 300 um farther than the grandparent, or the grandparent's net has eight loads already.
 - ``eco_sram_tap_bypass``: an SRAM clock pin alone on a tree buffer, and more than 0.05 ns behind the SRAMs' mean, joins that buffer's input net, and the buffer is removed. Only ``hist6`` A_CLK qualified (2.295 ns against 2.187 ns in the session).
 
 Commit ``3f960cf`` mends the bench (below).
