@@ -32,7 +32,7 @@ The chip has no power-on reset cell, and ``rst_n`` is its only chip reset. In fu
 
 Note that ``adc_sclk`` and ``host_tx_clk`` are divided from the gated core clock, so they do not toggle before step 4. A converter sees no SCLK edge until the core is out of reset.
 
-A packet that ends while the core is in reset is dropped and counted in ``RX_DROPS`` (interface note, Input packets). The interface note does not fix the delay from ``pll_lock`` rising to the end of the core reset. The host should therefore start configuring only after ``pll_lock`` is high, and read ``RX_DROPS`` to confirm that nothing was lost.
+A packet that ends while the core is in reset is dropped and counted in ``RX_DROPS``, apart from the packets just after ``rst_n`` rises that the interface note names (Input packets and Resets). The interface note does not fix the delay from ``pll_lock`` rising to the end of the core reset. The host should therefore start configuring only after ``pll_lock`` is high, and read ``RX_DROPS`` to confirm that nothing was lost.
 
 If ``LOCK`` falls in func, for example because the reference stops, the core is reset at once and restarts from step 4 when lock returns, with its weights cleared again. The host can also reset the core with a core reset packet, or the RX side with a link reset (interface note, Resets). The bench covers each case (runs ``reset_lock``, ``reset_core``, ``reset_link`` and ``reset_all``).
 

@@ -114,7 +114,7 @@ A packet is exactly 11 nibbles (44 bits) with ``host_rx_valid`` high: opcode (4 
 
 A valid burst that is shorter or longer than 11 nibbles is discarded and sets ``STATUS.rx_frame``, with one exception: a burst of 16 or more nibbles that are all ``0xF`` is a link reset. A second such burst after one low cycle is a second link reset. At least one low cycle of ``host_rx_valid`` must separate packets.
 
-Packets are applied in the order they arrive. A packet that ends while the core is in reset, or while the input queue (4 packets) is full, is dropped whole and counted in ``RX_DROPS``. The core takes one packet per core cycle, but a read request waits in the queue until its response has a slot in the output queue, and while a despread decision waits for one (see Output packets). That wait is at most three output packets (156 core cycles), shorter than three input packets, so the queue can only fill while the core is in reset.
+Packets are applied in the order they arrive. Apart from the packets after ``rst_n`` rises that Resets names, a packet that ends while the core is in reset, or while the input queue (4 packets) is full, is dropped whole and counted in ``RX_DROPS``. The core takes one packet per core cycle, but a read request waits in the queue until its response has a slot in the output queue, and while a despread decision waits for one (see Output packets). That wait is at most three output packets (156 core cycles), shorter than three input packets, so the queue can only fill while the core is in reset.
 
 Output packets (chip to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
