@@ -119,13 +119,17 @@ repair_timing -hold -hold_margin 0.05
 # Clock tree detours (flow/eco_buffers.tcl), after the repairs, which would read the nets that they change
 # without sign-off's parasitics.
 eco_detour_leaf_clocks
+eco_recenter_clock_buffers
+eco_gate_tap_bypass
+eco_gate_buffer_beside
 eco_sram_tap_bypass
+eco_sram_lead_taps
 
 set unchanged {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }

@@ -116,9 +116,25 @@ proc eco_clock_sink_buffers {} {
     }
   }
   set count 0
+  set joined 0
+  eco_update_timing
+  set origin [eco_origin]
   foreach sink $sinks {
     lassign $sink iterm driver sx sy dx dy distance slew
     set net [$iterm getNet]
+    set leaf [eco_near_leaf $iterm $driver $far $origin]
+    if {$leaf ne ""} {
+      set leaf_net [[$leaf findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      eco_estimate_wire $net
+      eco_estimate_wire $leaf_net
+      puts [format "eco buffers: clock pin %s/%s, slew %.3f ns at slow, %.0f um from %s, joins the leaf %s of the same branch" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew [expr {double($distance) / $dbu}] \
+        [[$driver getInst] getName] [$leaf getName]]
+      incr joined
+      continue
+    }
     set name eco_clkbuf_$count
     set inst [eco_new_buffer $eco_clock_buffer_cell $name $sx $sy]
     set new_net [odb::dbNet_create $block ${name}_net]
@@ -134,8 +150,61 @@ proc eco_clock_sink_buffers {} {
       [[$driver getInst] getName] $name]
     incr count
   }
-  puts "eco buffers: $count clock pins over $eco_clock_slew ns and farther than $eco_clock_far_um um from their tree buffer got a buffer"
+  puts "eco buffers: $count clock pins over $eco_clock_slew ns and farther than $eco_clock_far_um um from their tree buffer got a buffer, $joined joined a nearer leaf"
   return $count
+}
+
+# The net at the top of the buffers above a clock net: a clock gate's output, or the root gate's.
+proc eco_tree_top_net {net} {
+  for {set i 0} {$i < 32} {incr i} {
+    set drivers [eco_net_driver $net]
+    if {[llength $drivers] != 1 || ![eco_is_buffer [[lindex $drivers 0] getInst]]} {
+      return $net
+    }
+    set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+  }
+  error "eco buffers: no top above clock net [$net getName]"
+}
+
+# A leaf buffer of the same branch (below the same clock gate) within $far of a sink pin, with room for one more
+# load, and whose clock arrives no later than 0.05 ns after that of the sink's own driver; the nearest of them.
+proc eco_near_leaf {iterm driver far origin} {
+  set top [eco_tree_top_net [$iterm getNet]]
+  if {![info exists ::eco_top_buffers([$top getName])]} {
+    set ::eco_top_buffers([$top getName]) [eco_subtree_buffers $top]
+  }
+  set limit [eco_iterm_arrival $driver $origin]
+  if {$limit eq ""} {
+    return ""
+  }
+  set limit [expr {$limit + 0.05}]
+  lassign [eco_pin_xy $iterm] sx sy
+  set best ""
+  set best_distance $far
+  foreach buffer $::eco_top_buffers([$top getName]) {
+    if {$buffer eq [$driver getInst]} continue
+    set out [$buffer findITerm X]
+    set net [$out getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set leaf 1
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} continue
+      incr loads
+      if {[eco_is_buffer [$other getInst]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $loads == 0 || $loads >= 8} continue
+    lassign [eco_pin_xy $out] bx by
+    set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+    if {$distance >= $best_distance} continue
+    set arrival [eco_iterm_arrival $out $origin]
+    if {$arrival eq "" || $arrival > $limit} continue
+    set best $buffer
+    set best_distance $distance
+  }
+  return $best
 }
 
 proc eco_weak_driver_buffers {} {
@@ -472,4 +541,423 @@ proc eco_sram_tap_bypass {} {
   }
   puts "eco buffers: $bypassed SRAM clock taps with a single load bypassed"
   return $bypassed
+}
+
+# BRANCHES OVER THE INSERTION LIMIT
+# The specification limits the insertion delay from the PLL pin to 3.0 ns at slow. In run r13, 593 register
+# clock pins arrived later than that, most of them below the resampler window's clock gate and the combiner's
+# gain accumulator gate. Three edits take them in, on branches whose latest register is later than
+# $eco_insertion_late after the PLL pin at slow in this session:
+#
+# eco_recenter_clock_buffers: a buffer of a register branch (one with no clock gate or SRAM below it) whose
+#   latest load the clock reaches over $eco_recenter_wire ns after its output pin, and which stands over
+#   $eco_recenter_um from the median of its driver's and its loads' pins, moves to that median. A buffer load
+#   that the move leaves over $eco_recenter_um away joins the nearest other load of the same driver that has
+#   room and stands at most half as far. The window's clkbuf_3_5_0 stood below the SRAM hist0, 378 um from that
+#   median and 300 um from its eight loads above the SRAM, which the clock reached 0.21 ns after it, with slow
+#   edges that made each of them 0.09 ns slower than its peers.
+# eco_gate_tap_bypass: the clock gate of such a branch, when it is the only load of a tap buffer, is joined to
+#   the tap's input net and the tap goes (0.14 ns of sg13g2_buf_8 ahead of the window's gate).
+# eco_gate_buffer_beside: the single tree buffer that such a gate drives, when it stands more than
+#   $eco_gate_buffer_um from the gate, moves beside it, since the gate cell is weak: the combiner's gate took
+#   0.39 ns to drive 135 um of wire, the window's 0.22 ns to drive 10 um.
+# The moves change nets after the repairs, so their timing is read by sign-off on the stage's database, and the
+# hold pass mends what they leave (flow/eco_hold.tcl).
+set eco_insertion_late 2.95
+set eco_recenter_um 150.0
+set eco_recenter_wire 0.08
+set eco_gate_buffer_um 40.0
+
+proc eco_is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Sink pins below a clock net, through buffers.
+proc eco_subtree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[eco_is_buffer $inst]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend sinks {*}[eco_subtree_sinks $out]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Tree buffers below a clock net, top first.
+proc eco_subtree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[eco_is_buffer $inst]} {
+      lappend buffers $inst
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend buffers {*}[eco_subtree_buffers $out]
+      }
+    }
+  }
+  return $buffers
+}
+
+proc eco_iterm_arrival {iterm origin} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  set arrival [eco_clock_arrival $pin]
+  if {$arrival eq ""} {
+    return ""
+  }
+  return [expr {$arrival - $origin}]
+}
+
+proc eco_latest_sink {net origin} {
+  set latest ""
+  foreach iterm [eco_subtree_sinks $net] {
+    set arrival [eco_iterm_arrival $iterm $origin]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc eco_origin {} {
+  set origin [eco_clock_arrival [get_pins $::pll_instance/CLK]]
+  if {$origin eq ""} {
+    error "eco buffers: clk_core has no arrival at $::pll_instance/CLK"
+  }
+  return $origin
+}
+
+# Clock gates of the design, the root gate aside, with the latest sink below each.
+proc eco_late_gates {} {
+  global eco_insertion_late
+  set block [ord::get_db_block]
+  eco_update_timing
+  set origin [eco_origin]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+    if {[$inst getName] in $::clock_root_cells} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set latest [eco_latest_sink $out $origin]
+    if {$latest ne "" && $latest > $eco_insertion_late} {
+      lappend gates [list $inst $latest]
+    }
+  }
+  return $gates
+}
+
+# A moved cell keeps its nets' extracted parasitics in the timer until a pin of theirs changes, so its pins are
+# taken off and put back, and its nets get the lumped estimate.
+proc eco_reestimate_buffer {buffer} {
+  foreach terminal {A X} {
+    set iterm [$buffer findITerm $terminal]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    eco_estimate_wire $net
+  }
+}
+
+proc eco_median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Buffers of the clock tree whose sinks are all registers, with the latest sink below each, from a walk of the
+# tree below the root gate and below every other clock gate. A clock gate or an SRAM below a buffer makes it
+# part of the upper tree, which these edits leave alone.
+proc eco_register_branch_walk {net origin} {
+  set pure 1
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[eco_is_buffer $inst]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL"} continue
+      lassign [eco_register_branch_walk $out $origin] sub_pure sub_latest
+      set ::eco_branch([$inst getName]) [list $sub_pure $sub_latest]
+      if {!$sub_pure} {
+        set pure 0
+      }
+      set arrival $sub_latest
+    } else {
+      if {$master eq $::clock_gate_cell || [string match RM_* $master]} {
+        set pure 0
+      }
+      set arrival [eco_iterm_arrival $iterm $origin]
+    }
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return [list $pure $latest]
+}
+
+proc eco_recenter_clock_buffers {} {
+  global eco_recenter_um eco_recenter_wire eco_insertion_late
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  eco_update_timing
+  set origin [eco_origin]
+  array unset ::eco_branch
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_cell} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out ne "NULL"} {
+      eco_register_branch_walk $out $origin
+    }
+  }
+  set moves {}
+  foreach name [lsort [array names ::eco_branch]] {
+    lassign $::eco_branch($name) pure latest
+    if {!$pure || $latest eq "" || $latest <= $eco_insertion_late} continue
+    set buffer [$block findInst $name]
+    set out [[$buffer findITerm X] getNet]
+    set drivers [eco_net_driver [[$buffer findITerm A] getNet]]
+    if {[llength $drivers] != 1} continue
+    set out_arrival [eco_iterm_arrival [$buffer findITerm X] $origin]
+    if {$out_arrival eq ""} continue
+    set wire 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [eco_pin_xy $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      set arrival [eco_iterm_arrival $iterm $origin]
+      if {$arrival ne "" && $arrival - $out_arrival > $wire} {
+        set wire [expr {$arrival - $out_arrival}]
+      }
+    }
+    if {[llength $xs] == 0 || $wire <= $eco_recenter_wire} continue
+    lassign [eco_pin_xy [lindex $drivers 0]] dx dy
+    set nx [eco_median [concat $xs [list $dx]]]
+    set ny [eco_median [concat $ys [list $dy]]]
+    lassign [eco_pin_xy [$buffer findITerm X]] bx by
+    set step_um [expr {double(abs($nx - $bx) + abs($ny - $by)) / $dbu}]
+    if {$step_um <= $eco_recenter_um} continue
+    lappend moves [list $buffer $nx $ny $wire $step_um $latest]
+  }
+  foreach move $moves {
+    lassign $move buffer nx ny wire step_um latest
+    lassign [$buffer getLocation] lx ly
+    lassign [eco_pin_xy [$buffer findITerm X]] bx by
+    $buffer setLocation [expr {int($lx + $nx - $bx)}] [expr {int($ly + $ny - $by)}]
+    eco_reestimate_buffer $buffer
+    puts [format "eco buffers: tree buffer %s, latest register %.3f ns, %.3f ns of wire to its latest load, moves %.0f um to (%.1f, %.1f)" \
+      [$buffer getName] $latest $wire $step_um [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}]]
+  }
+  # A buffer load that the move leaves more than $eco_recenter_um away joins the nearest other load of the
+  # moved buffer's driver that has room and stands at most half as far (same parent net, so the same gate).
+  set rejoined 0
+  foreach move $moves {
+    set buffer [lindex $move 0]
+    set out [[$buffer findITerm X] getNet]
+    set parent_net [[$buffer findITerm A] getNet]
+    lassign [eco_pin_xy [$buffer findITerm X]] bx by
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal] || ![eco_is_buffer [$iterm getInst]]} continue
+      lassign [eco_pin_xy $iterm] x y
+      set distance [expr {abs($x - $bx) + abs($y - $by)}]
+      if {$distance <= $eco_recenter_um * $dbu} continue
+      set best ""
+      set best_distance [expr {$distance / 2}]
+      foreach sibling [$parent_net getITerms] {
+        if {[$sibling isOutputSignal]} continue
+        set other [$sibling getInst]
+        if {$other eq $buffer || ![eco_is_buffer $other]} continue
+        set other_net [[$other findITerm X] getNet]
+        if {[llength [$other_net getITerms]] - 1 >= 8} continue
+        lassign [eco_pin_xy [$other findITerm X]] ox oy
+        set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} continue
+      set best_net [[$best findITerm X] getNet]
+      $iterm disconnect
+      $iterm connect $best_net
+      eco_estimate_wire $out
+      eco_estimate_wire $best_net
+      puts [format "eco buffers: %s, %.0f um from the moved %s, joins %s %.0f um away" [[$iterm getInst] getName] \
+        [expr {double($distance) / $dbu}] [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+      incr rejoined
+    }
+  }
+  puts "eco buffers: [llength $moves] register tree buffers moved to the median of their pins, $rejoined loads left far behind joined a sibling"
+  return [llength $moves]
+}
+
+proc eco_gate_tap_bypass {} {
+  set bypassed 0
+  foreach entry [eco_late_gates] {
+    lassign $entry gate latest
+    set clk [$gate findITerm CLK]
+    set net [$clk getNet]
+    set drivers [eco_net_driver $net]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set tap [[lindex $drivers 0] getInst]
+    if {![eco_is_buffer $tap]} continue
+    set tap_name [$tap getName]
+    set input_net [[$tap findITerm A] getNet]
+    $clk disconnect
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $net
+    $clk connect $input_net
+    eco_estimate_wire $input_net
+    puts [format "eco buffers: clock gate %s, latest register %.3f ns, joined to the input net of its tap %s, which goes" \
+      [$gate getName] $latest $tap_name]
+    incr bypassed
+  }
+  puts "eco buffers: $bypassed clock gate taps bypassed"
+  return $bypassed
+}
+
+proc eco_gate_buffer_beside {} {
+  global eco_gate_buffer_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach entry [eco_late_gates] {
+    lassign $entry gate latest
+    set gclk [$gate findITerm GCLK]
+    set net [$gclk getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load $iterm
+      }
+    }
+    set buffer [$load getInst]
+    if {![eco_is_buffer $buffer]} continue
+    lassign [eco_pin_xy $gclk] gx gy
+    lassign [eco_pin_xy $load] lx ly
+    set um [expr {double(abs($gx - $lx) + abs($gy - $ly)) / $dbu}]
+    if {$um <= $eco_gate_buffer_um} continue
+    lassign [$gate getLocation] x y
+    set width [[$gate getMaster] getWidth]
+    $buffer setLocation [expr {$x + $width}] $y
+    eco_reestimate_buffer $buffer
+    puts [format "eco buffers: clock gate %s, latest register %.3f ns, drove %s %.0f um away, which moves beside it" \
+      [$gate getName] $latest [$buffer getName] $um]
+    incr moved
+  }
+  puts "eco buffers: $moved first tree buffers of late clock gates moved beside their gate"
+  return $moved
+}
+
+# SRAM CLOCK LEAD
+# The SRAM clocks are to lead the registers by 0.6 to 1.2 ns on average at slow (Dochart-ARX plan, SRAM read
+# and hold), and the edits above bring the registers' mean earlier. eco_sram_lead_taps: while the lead is under
+# $eco_sram_lead_min, the latest SRAM clock pin is fed by a new $eco_sram_lead_buffer beside the driver of the
+# net two buffers above it, which the clock reaches about 0.4 ns earlier; both clock pins of a two-port SRAM on
+# one net move together. A tapped net keeps fewer than 8 loads.
+set eco_sram_lead_min 0.65
+set eco_sram_lead_buffer sg13g2_buf_16
+
+proc eco_sram_lead {sram_pins} {
+  set names {}
+  foreach pin $sram_pins {
+    lappend names [get_full_name $pin]
+  }
+  set registers {}
+  foreach pin [all_registers -clock_pins -rise_clock clk_core] {
+    if {[get_full_name $pin] ni $names} {
+      lappend registers $pin
+    }
+  }
+  return [expr {[eco_mean_arrival $registers] - [eco_mean_arrival $sram_pins]}]
+}
+
+proc eco_sram_lead_taps {} {
+  global eco_sram_lead_min eco_sram_lead_buffer
+  set block [ord::get_db_block]
+  set pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "name == A_CLK || name == B_CLK"]
+  if {[llength $pins] == 0} {
+    error "eco buffers: no SRAM clock pin"
+  }
+  set done {}
+  set count 0
+  while 1 {
+    eco_update_timing
+    set lead [eco_sram_lead $pins]
+    if {$lead >= $eco_sram_lead_min} break
+    # The latest SRAM clock pin not yet moved
+    set latest ""
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {$name in $done} continue
+      set arrival [eco_clock_arrival $pin]
+      if {$arrival ne "" && ($latest eq "" || $arrival > [lindex $latest 1])} {
+        set latest [list $pin $arrival]
+      }
+    }
+    if {$latest eq ""} {
+      puts [format "eco buffers: SRAM clock lead %.3f ns, no SRAM clock pin left to move" $lead]
+      break
+    }
+    lassign $latest pin arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set moving {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        lappend moving $other
+        lappend done "[$inst getName]/[[$other getMTerm] getName]"
+      }
+    }
+    # Two buffers up
+    set target $net
+    set ok 1
+    for {set level 0} {$level < 2} {incr level} {
+      set drivers [eco_net_driver $target]
+      if {[llength $drivers] != 1 || ![eco_is_buffer [[lindex $drivers 0] getInst]]} {
+        set ok 0
+        break
+      }
+      set target [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+    }
+    set drivers [eco_net_driver $target]
+    if {!$ok || [llength $drivers] != 1 || [llength [$target getITerms]] >= 8} {
+      puts [format "eco buffers: SRAM clock pin %s, %.3f ns: no net two buffers above it with room, left alone" [get_full_name $pin] $arrival]
+      continue
+    }
+    lassign [eco_pin_xy [lindex $drivers 0]] x y
+    set name eco_sram_lead_$count
+    set buffer [eco_new_buffer $eco_sram_lead_buffer $name $x $y]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $target
+    [$buffer findITerm X] connect $new_net
+    foreach moved $moving {
+      $moved disconnect
+      $moved connect $new_net
+    }
+    eco_estimate_wire $net
+    eco_estimate_wire $target
+    eco_estimate_wire $new_net
+    puts [format "eco buffers: SRAM clock lead %.3f ns; %s, %.3f ns, fed by %s from net %s of %s" $lead \
+      [get_full_name $pin] $arrival $name [$target getName] [[[lindex $drivers 0] getInst] getName]]
+    incr count
+  }
+  puts [format "eco buffers: %d SRAM clock taps added, SRAM clock lead %.3f ns in this session" $count $lead]
+  return $count
 }
