@@ -3,7 +3,7 @@ Dochart-ARX integration notes
 
 Dochart-ARX is a flat IHP SG13G2 chip with 68 pads. A PLL hard macro (``arx_pll``) multiplies a 23.5 MHz board reference by five to give the 117.5 MHz core clock. The core reads sixteen SAR converters in four groups of four and talks to a host over two 4-bit links. These notes cover what a board and a chip integrator need beyond the interface note, which defines the pins, protocols and resets and binds wherever the two differ. Pad places and cells are in the Dochart-ARX pinout.
 
-Measured figures name the run that produced them. The current design is run r13 (runs folder, record r13_insertion): the RTL that repairs release 1.1's four faults (commit ``aa3a690``), laid out in the outline of RTL freeze by run r12 (record r12_outline) and changed by the ECO stage of flow commit ``4499474``, and run through ``make signoff``. The chip is **not signed off**: r13 ended SIGNOFF OPEN, with every check passed but routing, which stays open on its row marked tool, and the insertion delay is missed (README, Status). Release 1.1 (commit ``bbac50c``, run r10) and release 1.0 (commit ``67cdf42``, run r09) have the layout of before the repair, and their figures are kept below where r13 has none.
+Measured figures name the run that produced them. The current design is run r14 (runs folder, record r14_insertion): the RTL that repairs release 1.1's four faults (commit ``aa3a690``), laid out in the outline of RTL freeze by run r12 (record r12_outline) and changed by the ECO stage of flow commit ``c59000f``, and run through ``make signoff``. The chip is **not signed off**: r14 ended SIGNOFF OPEN, with every check passed but routing, which stays open on its row marked tool (README, Status). Release 1.1 (commit ``bbac50c``, run r10) and release 1.0 (commit ``67cdf42``, run r09) have the layout of before the repair, and their figures are kept below where r14 has none.
 
 Reference clock
 ---------------
@@ -141,7 +141,7 @@ Supplies, pads and power
 
 The voltages are those of the sign-off corners, whose pad library sets IOVDD. Note that the north side has one VDD pad and no VSS, IOVDD or IOVSS pad, so its 14 signal pads are fed through the pad ring from the supply pads of the other sides. Every pad is listed in the pinout.
 
-Sign-off does not split the power by supply. Run r13 gave 84.4 mW of cells and SRAMs on the workload (func, typical corner), to which the sign-off configuration adds 3.6 mW for the PLL, 88.0 mW in all (r09: 86.96 mW). If all but the PLL were drawn from VDD, the VDD current would be about 70 mA. ``make power-modes`` gave 63.9 mW in bypass and 45.7 mW in a 20 MHz scan shift (r13; r09 62.9 and 44.2 mW). These are estimates, not measurements.
+Sign-off does not split the power by supply. Run r14 gave 84.4 mW of cells and SRAMs on the workload (func, typical corner), to which the sign-off configuration adds 3.6 mW for the PLL, 88.0 mW in all (r09: 86.96 mW). If all but the PLL were drawn from VDD, the VDD current would be about 70 mA. ``make power-modes`` gave 63.9 mW in bypass and 45.7 mW in a 20 MHz scan shift (r14; r09 62.9 and 44.2 mW). These are estimates, not measurements.
 
 Static IR drop, against the specification's 3% (36 mV) on each net:
 
@@ -149,13 +149,13 @@ Static IR drop, against the specification's 3% (36 mV) on each net:
    :header-rows: 1
 
    * - net
-     - r13
+     - r14
      - r09 (release 1.0)
    * - VDD
-     - 0.60 mV (0.05%)
+     - 0.58 mV (0.05%)
      - 0.52 mV (0.04%)
    * - VSS
-     - 0.71 mV (0.06%)
+     - 0.93 mV (0.08%)
      - 0.97 mV (0.08%)
    * - VDDA
      - 4.21 mV (0.35%)
@@ -166,7 +166,7 @@ Static IR drop, against the specification's 3% (36 mV) on each net:
 
 The drop is sign-off's figure for the on-die grid, fed from the nets' block pins. The package, bond wires and the pads' own current are outside it. In r06 the analog bond pads were joined to no net, so sign-off had no block pin to feed VDDA and VSSA from. The flow since commit ``8b5c9e6`` makes the two nets before the bond pads are placed, and in r07a each is fed from its bond pad.
 
-DC electromigration of the workload (``make check-em``) passes with the worst segment at 0.306 of its limit (VSS, Metal1; run r13). The other two modes come from ``make power-modes`` on r13's final database and netlist (typical corner, sign-off's typical extraction of r13). Shift takes the activity of a 20 MHz shift through all four chains (45.7 mW) and bypass that of the bench's whole bypass run on the final netlist (63.9 mW).
+DC electromigration of the workload (``make check-em``) passes with the worst segment at 0.280 of its limit (VSS, Metal1; run r14). The other two modes come from ``make power-modes`` on r14's final database and netlist (typical corner, sign-off's typical extraction of r14). Shift takes the activity of a 20 MHz shift through all four chains (45.7 mW) and bypass that of the bench's whole bypass run on the final netlist (63.9 mW).
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +182,10 @@ DC electromigration of the workload (``make check-em``) passes with the worst se
      - 0.90 mV (0.07%)
      - 0.063 (Metal1)
    * - VSS
-     - 4.56 mV (0.38%)
-     - 0.332 (Metal1)
-     - 2.24 mV (0.19%)
-     - 0.072 (Metal1)
+     - 5.62 mV (0.47%)
+     - 0.305 (Metal1)
+     - 2.25 mV (0.19%)
+     - 0.070 (Metal1)
    * - VDDA
      - 4.15 mV (0.35%)
      - 0.250 (Metal3)
@@ -197,7 +197,7 @@ DC electromigration of the workload (``make check-em``) passes with the worst se
      - 5.35 mV (0.45%)
      - 0.083 (Metal3)
 
-In r13 the worst bypass VDD node lies on a filler cell and the worst bypass VSS node on a clock buffer (``clkbuf_leaf_1_u_core.clk_core``), and the worst shift nodes on filler cells (``FILLER_378_2756`` and ``FILLER_248_3106``); in r09 and r11 the worst bypass nodes lay on filler cells too, and in r07a's database the bypass VSS figure was 12.34 mV on another filler cell. The cause of these single worst nodes has not been looked into. VDDA and VSSA carry the PLL's 3 mA in every mode, so their figures do not depend on the mode.
+In r14 the worst bypass nodes lie on filler cells (``FILLER_320_211`` and ``FILLER_331_3104``), and so do the worst shift nodes (``FILLER_378_2756`` and ``FILLER_248_3106``); in r13 the worst bypass VSS node lay on a clock buffer, and in r09 and r11 the worst bypass nodes lay on filler cells too, and in r07a's database the bypass VSS figure was 12.34 mV on another filler cell. The cause of these single worst nodes has not been looked into. VDDA and VSSA carry the PLL's 3 mA in every mode, so their figures do not depend on the mode.
 
 PLL placement, keep-out and VDDA
 --------------------------------
@@ -303,33 +303,33 @@ Scan
    * - flops left out
      - 52: the 46 of the reset and two-flop synchronizers, and the six host port registers
 
-A full load takes 2,634 shift cycles, 131.7 us at 20 MHz (r13). ``scan_out`` is held low outside shift by an AND with ``scan_en``. During shift the converter and host outputs may toggle with the shifted data, and the constraints hold them to the scan clock's 20 ns budget. With ``scan_en`` low for capture the chip is in bypass, so the core domain captures on ``ref_clk`` but the RX domain on ``host_rx_clk``.
+A full load takes 2,634 shift cycles, 131.7 us at 20 MHz (r14). ``scan_out`` is held low outside shift by an AND with ``scan_en``. During shift the converter and host outputs may toggle with the shifted data, and the constraints hold them to the scan clock's 20 ns budget. With ``scan_en`` low for capture the chip is in bypass, so the core domain captures on ``ref_clk`` but the RX domain on ``host_rx_clk``.
 
 Every sign-off mode holds ``scan_en`` constant, so the paths from ``scan_en`` are not timed, and there is no figure for how close to a ``ref_clk`` edge it may change. No test patterns were generated, and capture was not simulated.
 
-``make check-scan`` shifts 0011 and 1010 through every chain of the r13 netlist (chains of 2,633 and 2,634 flops) and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
+``make check-scan`` shifts 0011 and 1010 through every chain of the r14 netlist (chains of 2,633 and 2,634 flops) and passes. It simulates without delays, so the timing of the shift comes from sign-off alone.
 
-The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 and later runs the ECO stage repaired those with delay cells, and shift hold passes at every corner (r13: worst +0.002 ns at fast).
+The kit's scan flops and clock gates have hold checks on D and GATE that do not depend on SCE, although with ``scan_en`` at 1 neither pin decides anything in a shift cycle. The shift constraints therefore take hold off those two pins only, and ``make check-shift-capture`` proves on the final netlist that SCE is at 1 on every such cell under the shift mode's case analysis. In run r07a these pins carried every shift hold miss but two, the RX domain's synchronizer inputs in the core (up to -2.35 ns at slow) and the removal of the link reset (-1.15 ns). In r08 and later runs the ECO stage repaired those with delay cells, and shift hold passes at every corner (r14: worst +0.0005 ns at fast).
 
 What was checked and what was not
 ---------------------------------
 
-``make signoff`` ran on r13 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r13_insertion), as it had on r09 (record r09). Its results in short:
+``make signoff`` ran on r14 in func, bypass and shift at the slow, typical and fast corners (runs folder, record r14_insertion), as it had on r09 (record r09). Its results in short:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - r13
+     - r14
      - r09 (release 1.0)
    * - bench on RTL and netlists, coverage, mutants, crossings, equivalence, unconstrained endpoints, exceptions, constraints (sdc)
      - pass
      - pass
    * - setup, extracted parasitics and 5% OCV
-     - pass, worst +0.138 ns at slow in func and bypass
+     - pass, worst +0.102 ns at slow in func and bypass
      - pass, worst +0.037 ns
    * - hold, recovery and removal, every mode and corner
-     - pass, worst hold +0.002 ns at fast, worst removal +0.113 ns
+     - pass, worst hold +0.0005 ns at fast, worst removal +0.113 ns
      - pass, worst hold +0.002 ns, worst removal +0.158 ns
    * - slew, capacitance and fanout
      - pass in every mode and corner
@@ -353,7 +353,7 @@ What was checked and what was not
      - open on the row marked tool: the check counts the bond pads' signal pins on TopMetal2 as wires above Metal5
      - the same
    * - insertion delay and SRAM clock lead (``make check-insertion``)
-     - 3.245 ns against 3.0 ns at slow; SRAM clocks 0.610 ns ahead of the registers, inside 0.6 to 1.2 ns
+     - pass: 2.993 ns against 3.0 ns at slow; SRAM clocks 0.675 ns ahead of the registers, inside 0.6 to 1.2 ns
      - 3.28 ns; 0.58 ns
 
 Not checked, or resting on models:
@@ -362,7 +362,8 @@ Not checked, or resting on models:
 - The PLL's timing, power and pins rest on the project's placeholder views, and its layout is not in the GDS.
 - No ESD or latch-up analysis was done, and none of simultaneous switching, bond wires or the package.
 - IR drop is static only, and in sign-off for the workload alone.
-- Hold at fast is met by 1.6 ps on the closest path (the scan link ``stage_i[208]`` to ``bank_data[429]`` in the despreader, in func, bypass and shift; r13), inside the constraints' uncertainty and derate; no further margin was kept.
+- Hold at fast is met by 0.5 ps on the closest path (the scan link ``stage_q[57]`` to ``bank_data[104]`` in the despreader, in func, bypass and shift; r14), inside the constraints' uncertainty and derate; no further margin was kept.
+- The insertion delay is met by 7 ps (2.993 ns at ``u_despreader.hold_q[16]``, r14).
 - The converter and host devices were modelled by the testbench only, from the interface note.
 
 The open items, each with its figure and cause, are in the README (Status) and in the sign-off pending list.

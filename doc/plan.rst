@@ -269,6 +269,8 @@ The limit is 3.0 ns at slow from ``u_pll/CLK`` to the registers. The farthest re
 
 The tree as built (``flow/cts.tcl``, ``flow/grt.tcl``) has three parts. The core clock mux and the root gate are locked in the corridor under the PLL's clock pin, since the tree builder otherwise moves the root gate to the sinks' centre. The wire from the root gate to the root of the builder's tree at the core centre, about 1.9 mm, gets a ``sg13g2_buf_16`` beside the gate and one every 400 um, since the builder leaves it unbuffered. Below the centre the builder makes the tree with clusters of eight sinks and buffers every 400 um, and balances the levels of the clock-gated branches. It hangs small gated nets of 16 or 32 registers on one root buffer, so the global route stage splits them into groups of eight behind buffers of their own. Each SRAM clock pin is then moved up its branch to a net that the clock reaches about 0.9 ns before the registers' mean arrival, through a buffer of its own. The first run of this tree gives a mean register arrival of about 3.9 ns, so the limit is not met yet (runs folder, record r04). On the routed chip the latest register is reached after 6.5 ns at slow, behind a clock gate at a leaf of the main tree whose registers spread over two channels (record r05). A designed trunk to the four quadrant centres, built before the tree builder ran on the tap nets, left the clock-gated branches unbalanced by over 1 ns and was dropped, and so was a clone of every clock gate for each group of eight registers, whose enable nets overflowed global routing.
 
+The ECO stage then mends the routed tree (``flow/eco_buffers.tcl``). A register leaf whose parent lies over 300 um farther from it than its grandparent takes the grandparent's net. On branches whose latest register arrives after 2.95 ns at slow, a register-branch buffer that stands over 150 um from the median of its driver's and its loads' pins, and whose latest load the clock reaches over 0.08 ns after it, moves to that median; a clock gate alone on a tap buffer joins the tap's input net; and a gate's single first tree buffer moves beside the gate, whose cell drives weakly. SRAM clock pins then get buffers two levels up the tree until they lead the registers by 0.65 ns in the stage's session. In run r14 the latest register arrives 2.993 ns after the PLL pin at slow and the SRAM clocks lead by 0.675 ns (runs folder, record r14_insertion).
+
 Combiner loop
 ~~~~~~~~~~~~~
 

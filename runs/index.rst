@@ -177,3 +177,12 @@ Every run that decided something has a record beside this table. Slack is at the
      - 0 router violations, 0 antenna violations; LVS clean; DRC clean with fill; outline as frozen
      - 56,502 synthesized
      - 1.344 routed (59.6% of the core with the SRAMs and PLL)
+   * - r14
+     - the ECO stage on r12's routed database also moves register-tree buffers that stand far from their loads to the median of their pins, bypasses the tap buffers of late clock gates, puts the combiner gate's first buffer beside it, and gives four SRAM clock pins taps two levels up (commit c59000f), then make signoff; record r14_insertion
+     - sign-off +0.102
+     - sign-off 0
+     - sign-off met in every mode and corner (worst +0.0005 at fast)
+     - 0
+     - 0 router violations, 0 antenna violations; LVS clean; DRC clean with fill; outline as frozen
+     - 56,502 synthesized
+     - 1.344 routed (59.6% of the core with the SRAMs and PLL)
