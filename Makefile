@@ -229,7 +229,7 @@ signoff-function:
 signoff-early: $(FLOW)/4_place.odb
 	signoff run signoff/dochart_arx.toml --early $(FLOW)/4_place.odb --out build/signoff_early -j 8
 
-CI_STEPS := model-test signoff-function reset-x reset-x-fault flow check-floorplan check-floorplan-fault \
+CI_STEPS := model-test signoff-function reset-x reset-x-fault bench-wrap-both flow check-floorplan check-floorplan-fault \
   check-scan-placed check-scan-placed-fault signoff-early
 
 # Every step runs, and the summary line counts them.
@@ -261,6 +261,31 @@ reset-x-fault:
 	grep -q "^FAIL reset-x func: adc_cnv is" build/fourstate/fault/run.log
 	grep -q "^FAIL reset-x bypass: adc_cnv is" build/fourstate/fault/run.log
 
+# COUNT WRAP RUN
+# The bench's count_wrap test runs two users past 256 symbols (about 57 ms of chip time, 40 s on one core),
+# too long for the twelve sign-off runs, which gates and mutants repeat; it runs on a build of its own.
+.PHONY: bench-wrap bench-wrap-fault bench-wrap-both
+
+# Both at once, for CI: each build spends most of its four minutes compiling one file
+bench-wrap-both:
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench-wrap bench-wrap-fault
+
+bench-wrap:
+	tests/wrap/run.sh
+
+# The run must reject a copy of the RTL whose combiner no longer marks a user's count wrap past 255.
+bench-wrap-fault:
+	rm -rf build/wrap_fault
+	mkdir -p build/wrap_fault
+	cp -r rtl build/wrap_fault/
+	patch -s -p1 -d build/wrap_fault < tests/faults/symbols_wrapped_stuck.patch
+	if tests/wrap/run.sh build/wrap_fault build/wrap_fault/out > build/wrap_fault/run.log 2>&1; then \
+	  cat build/wrap_fault/run.log; echo "the count_wrap run accepted a combiner that trains again after the wrap"; exit 1; \
+	fi
+	cat build/wrap_fault/run.log
+	grep -q "^BENCH FAIL .* decision 256 of user 0 since its enable has training bit 1" build/wrap_fault/run.log
+	grep -q "^FAIL bench-wrap: count_wrap did not pass" build/wrap_fault/run.log
+
 # SIGN-OFF
 # The whole sign-off run on the final database and GDS, then the project's own checks. Every step runs,
 # and the summary line counts them.
@@ -270,7 +295,7 @@ SIGNOFF_FLAGS ?=
 # Parallel jobs of the sign-off command; each run record names the count it ran with.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := check-scan check-scan-fault check-shift-capture check-shift-capture-fault check-layout check-layout-fault check-insertion check-insertion-fault \
-  check-em check-em-fault reset-x reset-x-fault
+  check-em check-em-fault reset-x reset-x-fault bench-wrap bench-wrap-fault
 
 signoff: $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/final.gds
 	@passed=0; failed=0; \

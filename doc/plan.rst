@@ -391,8 +391,10 @@ The clock tree, global route and ECO stages add three settings of their own, whi
      - four users over two paths per element with the Doppler loop on from the start, without Doppler and with 0.136% Doppler and the matching rate word; DOPPLER read every 100 us and held within 3 and 4 of the written value, every data decision equal to the transmitted symbol
    * - ``skip_burst``
      - eight users whose symbols age past the skip limit together, then ``run`` set with 20 reads at 480 ns behind it; each user's packets in order with no gap, every response, ``STATUS`` 0x08 and ``irq`` low with only ``tx_overflow`` enabled
+   * - ``count_wrap`` (own build, ``make bench-wrap``)
+     - two users on converter data of zeros for 258 symbols and more, one training on its first symbol and one on its first 255; every packet's symbol count (modulo 256) and training bit judged by the rules of Combining, across the wrap of the count, in skip packets after 14 symbol times with ``run`` at 0, and after the first user is disabled and enabled again
 
-A run may name several tests, each from its own power-up, so that the bench keeps to twelve runs: ``reset_link`` runs with ``reset_lock``, ``acquisition`` with ``reset_all``, and ``loop_still`` with ``loop_doppler``. Every run ends by reading back the registers it wrote and the status and counter registers. The mutation check of the sign-off run catches 28 of 30 drawn mutants and 19 of 20 control mutants (run r11). The three survivors cannot be seen at the pins in the bench's runs: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and bit 0 of ``count + dec_valid`` stuck at 1 in the output queue's room only makes decisions and reads wait for one more free slot when the count is even, which loses no packet and shows at the pins only as later packets.
+A run may name several tests, each from its own power-up, so that the bench keeps to twelve runs: ``reset_link`` runs with ``reset_lock``, ``acquisition`` with ``reset_all``, and ``loop_still`` with ``loop_doppler``. Every run ends by reading back the registers it wrote and the status and counter registers. ``count_wrap`` lasts 57 ms of chip time, about 40 s on one core, which would take the twelve runs past the 40 s that gates and mutants allow, so it runs on a build of its own in CI and in ``make signoff``, and the sign-off's coverage, mutants and gate-level runs do not include it. Its fault run plants the combiner fault that never marks a user's count as wrapped, and the run fails at the first symbol after the wrap. The mutation check of the sign-off run catches 28 of 30 drawn mutants and 19 of 20 control mutants (run r11). The three survivors cannot be seen at the pins in the bench's runs: ``update_count`` is always 0 where one of them assigns it, ``macro_valid`` is loaded with 0 by the clock edges inside every core reset, and bit 0 of ``count + dec_valid`` stuck at 1 in the output queue's room only makes decisions and reads wait for one more free slot when the count is even, which loses no packet and shows at the pins only as later packets.
 
 Release 1.0
 -----------

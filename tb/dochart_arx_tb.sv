@@ -11,6 +11,7 @@ module dochart_arx_tb;
 
   // REGISTER ADDRESSES
   localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CTRL = 8'h01;
   localparam logic [7:0] STATUS = 8'h02;
   localparam logic [7:0] IRQ_EN = 8'h03;
   localparam logic [7:0] MU = 8'h04;
@@ -381,6 +382,48 @@ module dochart_arx_tb;
                      packet[39:32], sent[index][1:0]));
   endfunction
 
+  // COUNT WRAP JUDGE
+  // On converter data of zeros every y is 0 and the slicer gives 00. A symbol trains while the user's
+  // symbol count since enable, which does not wrap, is below USER[u].train.
+  bit count_judge = 0;
+  int wrap_train [8];          // -1 for a user that the run never enables
+  int wrap_seen [8];           // decisions of the user since its latest enable
+  int wrap_total [8];
+  int wrap_trained [8];        // decisions with the training bit set, since the run started
+  int wrap_skipped [8];        // skip packets, since the run started
+  bit wrap_skips_open = 0;     // skip packets are expected
+
+  function automatic void judge_count(logic [47:0] packet);
+    int user;
+    user = int'(packet[46:44]);
+    if (wrap_train[user] < 0) begin
+      fail($sformatf("decision of user %0d, which the run did not enable: %h (%s)", user, packet,
+                     u_monitor.fields(packet)));
+    end
+    else begin
+      if (packet[39:32] != 8'(wrap_seen[user]))
+        fail($sformatf("decision %0d of user %0d since its enable has symbol count %0d, expected %0d",
+                       wrap_seen[user], user, packet[39:32], 8'(wrap_seen[user])));
+      if (packet[42] != (wrap_seen[user] < wrap_train[user]))
+        fail($sformatf("decision %0d of user %0d since its enable has training bit %b with train %0d: %h (%s)",
+                       wrap_seen[user], user, packet[42], wrap_train[user], packet, u_monitor.fields(packet)));
+      if (packet[41:40] != 2'b00 || packet[31:0] != 32'h0)
+        fail($sformatf("decision %0d of user %0d on zero data is %h (%s), expected decision 00 and y 0",
+                       wrap_seen[user], user, packet, u_monitor.fields(packet)));
+      if (packet[43] && !wrap_skips_open)
+        fail($sformatf("decision %0d of user %0d is a skip packet while run stayed 1: %h (%s)",
+                       wrap_seen[user], user, packet, u_monitor.fields(packet)));
+    end
+    wrap_seen[user]++;
+    wrap_total[user]++;
+    if (packet[42])
+      wrap_trained[user]++;
+    if (packet[43])
+      wrap_skipped[user]++;
+    if (u_monitor.next_expected < u_monitor.expected_count)
+      u_monitor.expected[u_monitor.next_expected] = packet;
+  endfunction
+
   always @(negedge host_tx_clk) begin
     if (!host_tx_valid) begin
       tx_nibbles = 0;
@@ -393,6 +436,8 @@ module dochart_arx_tb;
           judge_by_user(tx_packet);
         else if (decisions_only)
           judge_without_y(tx_packet);
+        else if (count_judge)
+          judge_count(tx_packet);
       end
     end
   end
@@ -1037,6 +1082,73 @@ module dochart_arx_tb;
     end_checks(0, 0);
     irq_watch = 0;
     by_user = 0;
+  endtask
+
+  // COUNT WRAP
+  // After the wrap the count field is below both train values again, and neither decisions nor skip
+  // packets may train. The run lasts about 280 symbol times (57 ms).
+  localparam int WRAP_SYMBOLS = 258;
+
+  task automatic run_count_wrap();
+    realtime symbol_time;
+    symbol_time = 62 * 4 * 96 * core_period;
+    deadline = $realtime + (WRAP_SYMBOLS + 40) * symbol_time + 2.0e6;
+    power_up(0, 0, 0);
+    for (int u = 0; u < 8; u++) begin
+      wrap_train[u] = -1;
+      wrap_seen[u] = 0;
+      wrap_total[u] = 0;
+      wrap_trained[u] = 0;
+      wrap_skipped[u] = 0;
+    end
+    wrap_train[0] = 1;
+    wrap_train[5] = 255;
+    // The bench gives the monitor each packet that it judged; the monitor's list holds MAX_DECISIONS
+    u_monitor.expected_count = MAX_DECISIONS;
+    count_judge = 1;
+
+    write_register(USER0 + 0, {16'h0, 8'd1, 1'b0, 6'd0, 1'b1});
+    write_register(USER0 + 5, {16'h0, 8'd255, 1'b0, 6'd31, 1'b1});
+    write_register(CTRL, 32'h1);
+    waiting_for = "the symbol counts to wrap";
+    wait (wrap_seen[0] >= WRAP_SYMBOLS && wrap_seen[5] >= WRAP_SYMBOLS);
+    $display("%0t: users 0 and 5 past %0d symbols, %0d and %0d trained", $time, WRAP_SYMBOLS,
+             wrap_trained[0], wrap_trained[5]);
+
+    // Skips after the wrap
+    write_register(CTRL, 32'h0);
+    #(14 * symbol_time);
+    wrap_skips_open = 1;
+    write_register(CTRL, 32'h1);
+    waiting_for = "the skip packets after the wrap";
+    wait (wrap_seen[0] >= WRAP_SYMBOLS + 16 && wrap_seen[5] >= WRAP_SYMBOLS + 16);
+    wrap_skips_open = 0;
+    $display("%0t: skip packets of users 0 and 5: %0d and %0d", $time, wrap_skipped[0], wrap_skipped[5]);
+    if (wrap_skipped[0] < 5 || wrap_skipped[5] < 5)
+      fail($sformatf("users 0 and 5 sent %0d and %0d skip packets after 14 symbol times without run, at least 5",
+                     wrap_skipped[0], wrap_skipped[5]));
+
+    // Second enable of user 0, after its last decision
+    write_register(USER0 + 0, {16'h0, 8'd1, 1'b0, 6'd0, 1'b0});
+    #(2 * symbol_time);
+    wrap_seen[0] = 0;
+    write_register(USER0 + 0, {16'h0, 8'd1, 1'b0, 6'd0, 1'b1});
+    waiting_for = "user 0 after its second enable";
+    wait (wrap_seen[0] >= 2);
+    write_register(CTRL, 32'h0);
+    #(symbol_time);
+    waiting_for = "";
+    count_judge = 0;
+    $display("%0t: user 0 sent %0d decisions, %0d trained; user 5 sent %0d, %0d trained", $time,
+             wrap_total[0], wrap_trained[0], wrap_total[5], wrap_trained[5]);
+
+    if (wrap_total[0] < WRAP_SYMBOLS + 18 || wrap_total[5] < WRAP_SYMBOLS + 16)
+      fail($sformatf("users 0 and 5 sent %0d and %0d decisions, at least %0d and %0d expected", wrap_total[0],
+                     wrap_total[5], WRAP_SYMBOLS + 18, WRAP_SYMBOLS + 16));
+    if (wrap_trained[0] != 2 || wrap_trained[5] != 255)
+      fail($sformatf("users 0 and 5 trained on %0d and %0d symbols, expected 2 and 255", wrap_trained[0],
+                     wrap_trained[5]));
+    end_checks(0, 0);
   endtask
 
   // RESET SWEEP
@@ -1995,6 +2107,7 @@ module dochart_arx_tb;
         run_tracking(test);
       end
       "skip_burst":  run_skip_burst();
+      "count_wrap":  run_count_wrap();
       "reset_link":  run_reset_link();
       "reset_lock":  run_reset_lock();
       "acquisition": run_acquisition();
